@@ -1,6 +1,7 @@
 BUILD ?= build
 THREADS ?= 4
 PLACE_THREADS ?= 8
+ROUTE_THREADS ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 CLOCK_PERIOD ?= 1176
 CLOCK_GATE_MIN ?= 8
@@ -116,15 +117,17 @@ CHECK_DIR := $(abspath $(BUILD)/checks)
 PYTHON_EXE ?= python3
 BACKEND := flow/corners.tcl flow/settings.tcl flow/timing.tcl constraints/func.sdc
 CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP),flow/cts.tcl $(BACKEND))
-ROUTE_STAMP := $(call stamp,route,$(CTS_STAMP),flow/route.tcl $(BACKEND))
+GRT_STAMP := $(call stamp,grt,$(CTS_STAMP),flow/grt.tcl $(BACKEND))
+ROUTE_STAMP := $(call stamp,route,$(GRT_STAMP),flow/route.tcl $(BACKEND))
 ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP),flow/eco.tcl $(BACKEND))
 FINISH_STAMP := $(call stamp,finish,$(ECO_STAMP),flow/finish.tcl flow/stream.py $(BACKEND))
 VIEWS_STAMP := $(call stamp,views,$(FINISH_STAMP),flow/views.tcl $(BACKEND) constraints/capture.sdc constraints/shift.sdc)
 export FINAL_DIR VIEWS_DIR PYTHON_EXE
 
-.PHONY: cts route eco final views checks signoff
+.PHONY: cts grt route eco final views checks signoff
 
 cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
 final: $(FINISH_STAMP)
@@ -137,15 +140,24 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	grep "^cts:" $(FLOW_DIR)/4_cts.log
 	touch $@
 
-$(ROUTE_STAMP): $(CTS_STAMP)
+$(GRT_STAMP): $(CTS_STAMP)
+	rm -f $(STAMP_DIR)/grt.*
+	cd $(FLOW_DIR) && STAGE_IN=4_cts.odb $(OPENROAD) -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl \
+	  > $(FLOW_DIR)/5_1_grt.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt.log; exit 1)
+	cat $(FLOW_DIR)/5_1_grt_wns.rpt
+	touch $@
+
+# detailed routing is the longest stage and runs alone, so it takes more threads than the others
+$(ROUTE_STAMP): $(GRT_STAMP)
 	rm -f $(STAMP_DIR)/route.*
-	cd $(FLOW_DIR) && STAGE_IN=4_cts.odb $(OPENROAD) -threads $(PLACE_THREADS) $(CURDIR)/flow/route.tcl \
-	  > $(FLOW_DIR)/5_route.log 2>&1 || (tail -20 $(FLOW_DIR)/5_route.log; exit 1)
+	cd $(FLOW_DIR) && STAGE_IN=5_1_grt.odb $(OPENROAD) -threads $(ROUTE_THREADS) $(CURDIR)/flow/route.tcl \
+	  > $(FLOW_DIR)/5_2_route.log 2>&1 || (tail -20 $(FLOW_DIR)/5_2_route.log; exit 1)
+	grep "Number of violations" $(FLOW_DIR)/5_2_route.log | tail -1
 	touch $@
 
 $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -f $(STAMP_DIR)/eco.*
-	cd $(FLOW_DIR) && STAGE_IN=5_route.odb $(OPENROAD) -threads $(PLACE_THREADS) $(CURDIR)/flow/eco.tcl \
+	cd $(FLOW_DIR) && STAGE_IN=5_route.odb $(OPENROAD) -threads $(ROUTE_THREADS) $(CURDIR)/flow/eco.tcl \
 	  > $(FLOW_DIR)/5_3_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/5_3_eco.log; exit 1)
 	grep "^eco:" $(FLOW_DIR)/5_3_eco.log
 	touch $@

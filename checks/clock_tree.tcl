@@ -1,30 +1,12 @@
 set insertion_limit 350.0
 set skew_limit 80.0
 
-# latency of the rising edge at a sink pin, midway between early and late, in ps for each corner
-proc latencies {pin} {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> corner]} {
-        dict lappend found $corner [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
-  }
-  return [dict map {corner times} $found {
-    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
-  }]
-}
-
 if {[catch {
   if {![file exists $::env(DATABASE)]} {
     error "no database $::env(DATABASE)"
   }
   source $::env(FLOW_DIR)/corners.tcl
+  source $::env(FLOW_DIR)/latency.tcl
   read_db $::env(DATABASE)
   source $::env(FLOW_DIR)/settings.tcl
   set ::clock_tree_built 1
@@ -39,12 +21,13 @@ if {[catch {
     }
   }
   if {$routed} {
-    set spef [file join [file dirname [file normalize $::env(DATABASE)]] clock_tree_check.spef]
+    close [file tempfile spef .spef]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
     foreach corner $corners {
       read_spef -corner $corner $spef
     }
+    file delete $spef
   } else {
     estimate_parasitics -placement
   }
@@ -74,7 +57,7 @@ if {[catch {
   sta::worst_slack_cmd max
   foreach kind {registers macros} {
     foreach pin [set $kind] {
-      dict for {corner latency} [latencies $pin] {
+      dict for {corner latency} [clock_latencies $pin] {
         dict lappend arrivals $corner [list $latency $kind [get_full_name $pin]]
       }
     }

@@ -57,10 +57,100 @@ foreach inst $root_cells {
     incr offset [$tie_master getWidth]
   }
 }
+
+# trunk driver at the clock pin
+# the pin's driving cell (BUFx2 in the SDC) cannot drive the 90 um trunk to the strip: in run R3's tree the pin
+# net had a 158 ps slew and the pin and first buffer took 136 ps. a BUFx12 beside the pin drives the trunk
+set clock_net [$block findNet core_clk]
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_trunk_core_clk]
+set trunk_net [odb::dbNet_create $block clknet_trunk_core_clk]
+$trunk_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+[$trunk findITerm A] connect $clock_net
+[$trunk findITerm Y] connect $trunk_net
+set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+$trunk setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + 2 * $dbu}]
+$trunk setPlacementStatus PLACED
+
+# one free site beside every cell, so that neighbouring pins do not crowd M2 (run R2's first detailed-route
+# pass ended with 6,123 M2 end-of-line keep-out and 1,007 M2 short violations)
+set_placement_padding -global -left 1 -right 1
 global_connect
 detailed_placement
 puts [format "cts: %d root cells moved to (%.1f, %.1f) um" [llength $root_cells] \
   [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+
+# functional clock gates cloned by location
+# a gate is clocked at the top of the tree below it, while the flops that launch its enable are clocked at
+# the leaves, so its enable loses the delay of that tree. a gate with more than 32 flops is split into clones
+# of at most 32 flops each, by halving its flops along the longer side of their bounding box, and each clone
+# stands at the middle of its flops, where the tree below it is one level deep
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set clone_limit 32
+set cloned 0
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm [expr {int($x)}] [expr {int($y)}]]
+    }
+  }
+  if {[llength $sinks] <= $clone_limit} {
+    continue
+  }
+  incr cloned
+  set index 0
+  foreach cluster [split_sinks $sinks $clone_limit] {
+    set xs [lmap sink $cluster {lindex $sink 1}]
+    set ys [lmap sink $cluster {lindex $sink 2}]
+    set x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+    set y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$index]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$output getName]_clone_$index]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $cluster {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      incr clones
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+detailed_placement
+puts "cts: $cloned clock gates over $clone_limit flops split by $clones clones"
 
 # group gates
 # the wrapper's RVT x2 gate is the slowest stage of the trunk, so each group gate takes the strongest LVT gate
@@ -89,49 +179,71 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
 # macros on the register tree
-# a macro clock pin loads its net like fifty flops, so each macro gets a buffer of its own beside its pins.
-# the buffer hangs on the net one level above the register leaf buffer nearest to the macro, which clocks
-# the macro about one buffer delay ahead of the registers around it. every group gate passes every edge
-# outside shift and the macros are disabled in shift, so a macro may take the tree of any group
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+# a macro clock pin loads its net like fifty flops, so each macro gets a BUFx12 of its own beside its pins.
+# the buffer hangs on the clock net whose arrival, plus the buffer's own delay, clocks the macro 40 ps ahead
+# of the mean register, choosing among the inputs of clock buffers within 60 um. in run R3 the nearest leaf's
+# parent net was used instead, and it clocked the pool macro of slot 2 at 281 ps against registers up to 494 ps,
+# which left 72 write-data pins 147 ps short. every group gate passes every edge outside shift and the macros
+# are disabled in shift, so a macro may take the tree of any group
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# slow-corner latency at a pin, or nothing where the clock does not reach it
+source $::env(FLOW_DIR)/latency.tcl
+proc slow_latency {pin} {
+  set latencies [clock_latencies $pin]
+  return [expr {[dict exists $latencies slow] ? [dict get $latencies slow] : ""}]
 }
 
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![is_buffer $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
-      return 1
-    }
+set total 0.0
+set count 0
+foreach pin [get_pins -quiet [all_registers -clock core_clk -clock_pins]] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
   }
-  return 0
+  set latency [slow_latency $pin]
+  if {$latency ne ""} {
+    set total [expr {$total + $latency}]
+    incr count
+  }
 }
+set register_mean [expr {$total / $count}]
+set macro_buffer_delay 30.0
+set macro_target [expr {$register_mean - 40.0 - $macro_buffer_delay}]
+puts [format "cts: mean register latency %.1f ps over %d registers, macro buffers taken at %.1f ps" \
+  $register_mean $count $macro_target]
 
-proc leaf_buffers {net} {
+# candidates are the buffers of the group gates' trees, found by following buffers only, so that no macro
+# is hung behind a functional clock gate
+proc group_tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![is_buffer $inst]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set below [leaf_buffers $output]
-    if {[llength $below]} {
-      lappend found {*}$below
-    } elseif {[drives_registers $output]} {
-      lappend found $inst
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found $inst {*}[group_tree_buffers $output]
+      }
     }
   }
   return $found
 }
 
-set leaves {}
+set tree_buffers {}
 foreach group {0 1 2 3} {
   set gate [$block findInst u_clocks.u_group_gate_$group.u_icg]
-  lappend leaves {*}[leaf_buffers [[$gate findITerm GCLK] getNet]]
+  lappend tree_buffers {*}[group_tree_buffers [[$gate findITerm GCLK] getNet]]
+}
+set candidates {}
+foreach inst $tree_buffers {
+  set input [[$inst findITerm A] getNet]
+  set latency [slow_latency [get_pins [[$inst findITerm A] getName]]]
+  if {$latency ne ""} {
+    lassign [[$inst findITerm A] getAvgXY] ok x y
+    lappend candidates [list $input $latency $x $y]
+  }
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -143,21 +255,24 @@ foreach inst [lsort -unique [lmap pair $macro_pins {[lindex $pair 0] getInst}]] 
     }
   }
   lassign [[lindex $pins 0] getAvgXY] ok x y
-  set nearest ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign [[$leaf findITerm A] getAvgXY] ok leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set nearest $leaf
-      set best_distance $distance
+  set best ""
+  set best_cost 1e12
+  foreach candidate $candidates {
+    lassign $candidate net latency cx cy
+    set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+    if {$distance > 60.0} {
+      continue
+    }
+    set cost [expr {abs($latency - $macro_target) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
     }
   }
-  set source [[$nearest findITerm A] getNet]
-  set driver [$source getFirstOutput]
-  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-    set source [[[$driver getInst] findITerm A] getNet]
+  if {$best eq ""} {
+    error "no clock net within 60 um of [$inst getName]"
   }
+  lassign $best source latency cx cy
 
   set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
@@ -170,8 +285,8 @@ foreach inst [lsort -unique [lmap pair $macro_pins {[lindex $pair 0] getInst}]] 
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked from %s, %.1f um from the nearest leaf buffer" [$inst getName] \
-    [$source getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "cts: %s clocked from %s at %.1f ps, %.1f um away" [$inst getName] [$source getName] $latency \
+    [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]]
 }
 global_connect
 detailed_placement
@@ -187,6 +302,9 @@ estimate_parasitics -placement
 set report_dir $::env(STAGE_DIR)
 report_check_types -max_slew -max_capacitance -violators > $report_dir/4_cts_drv.rpt
 repair_design
+# setup in a bounded number of passes, because the counter's record paths (run R3) are too deep to finish in
+# an open-ended repair; the rest is left to the routed database
+repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 10 -skip_last_gasp -max_utilization 65
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 65
 set_dont_use {HB*xp67_ASAP7_75t_L}

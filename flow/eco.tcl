@@ -22,10 +22,11 @@ foreach inst [$block getInsts] {
 }
 
 # edits
-# hold buffers keep the hold prefix that the hold check counts. setup is left alone, because the worst
-# paths end at clock gate enables that the tree clocks early, and repair_timing -setup spends about fifty
-# moves a minute on the total slack there without moving the worst
+# setup first, in bounded passes of sizing and buffering on the extracted parasitics, then hold. hold
+# buffers keep the hold prefix that the hold check counts
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 0 -skip_last_gasp -max_utilization 70
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 0 -allow_setup_violations -max_utilization 70
 set_dont_use {HB*xp67_ASAP7_75t_L}
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -70,5 +72,16 @@ if {[dict size $touched]} {
   detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 global_connect
+
+# timing after the edits, on parasitics extracted again
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report_dir/5_3_eco_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $report_dir/5_3_eco_after.spef
+}
+report_worst_slack -max >> $report_dir/5_3_eco.rpt
+report_worst_slack -min >> $report_dir/5_3_eco.rpt
+report_tns >> $report_dir/5_3_eco.rpt
+puts "eco: [join [split [string trim [exec cat $report_dir/5_3_eco.rpt]] \n] {; }]"
 
 write_db $report_dir/5_3_eco.odb

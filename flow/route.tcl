@@ -1,45 +1,9 @@
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(STAGE_IN)
 source $::env(FLOW_DIR)/settings.tcl
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/timing.tcl
 set report_dir $::env(STAGE_DIR)
 
-# global route
-# global_route stops with an error when overflow is left after its congestion passes, so detailed routing
-# never starts on a congested database. M2 and M3 are derated harder than the layers above, because at a
-# flat 0.25 global routing saw no overflow while detailed routing met thousands of M2 spacing conflicts
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -guide_file $report_dir/5_1_route.guide \
-  -congestion_report_file $report_dir/5_1_congestion.rpt \
-  -congestion_iterations 50 -verbose
-
-# repair on global-route parasitics
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 65
-set_dont_use {HB*xp67_ASAP7_75t_L}
-detailed_placement
-global_route -end_incremental -guide_file $report_dir/5_1_route.guide \
-  -congestion_report_file $report_dir/5_1_congestion.rpt
-check_placement
-global_connect
-
-estimate_parasitics -global_routing
-report_worst_slack -max > $report_dir/5_1_grt_wns.rpt
-report_worst_slack -min >> $report_dir/5_1_grt_wns.rpt
-report_tns >> $report_dir/5_1_grt_wns.rpt
-write_db $report_dir/5_1_grt.odb
-
-# antennas
-check_antennas -report_file $report_dir/5_1_antenna.rpt
-repair_antennas -iterations 3 -ratio_margin 10
-
-# detailed route
+# detailed route on the guides of the global-route stage
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/5_2_antenna.rpt

@@ -1,0 +1,48 @@
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(STAGE_IN)
+source $::env(FLOW_DIR)/settings.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set report_dir $::env(STAGE_DIR)
+set_placement_padding -global -left 1 -right 1
+
+# global route
+# global_route stops with an error when overflow is left after its congestion passes, so detailed routing
+# never starts on a congested database. M2 and M3 are derated harder than the layers above, because at a
+# flat 0.25 global routing saw no overflow while detailed routing met thousands of M2 spacing conflicts
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -guide_file $report_dir/5_1_route.guide \
+  -congestion_report_file $report_dir/5_1_congestion.rpt \
+  -congestion_iterations 50 -verbose
+
+# repair on global-route parasitics: slew and capacitance, setup in bounded passes, then hold
+estimate_parasitics -global_routing
+report_worst_slack -max > $report_dir/5_1_grt_before.rpt
+report_tns >> $report_dir/5_1_grt_before.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 10 -skip_last_gasp -max_utilization 65
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 65
+set_dont_use {HB*xp67_ASAP7_75t_L}
+detailed_placement
+global_route -end_incremental -guide_file $report_dir/5_1_route.guide \
+  -congestion_report_file $report_dir/5_1_congestion.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $report_dir/5_1_grt_wns.rpt
+report_worst_slack -min >> $report_dir/5_1_grt_wns.rpt
+report_tns >> $report_dir/5_1_grt_wns.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 -corner slow > $report_dir/5_1_grt_paths.rpt
+report_design_area
+
+# antennas on the global routes
+check_antennas -report_file $report_dir/5_1_antenna.rpt
+repair_antennas -iterations 3 -ratio_margin 10
+global_connect
+write_db $report_dir/5_1_grt.odb
