@@ -17,13 +17,14 @@ global_route -guide_file $report_dir/5_1_route.guide \
   -congestion_report_file $report_dir/5_1_congestion.rpt \
   -congestion_iterations 50 -verbose
 
-# repair on global-route parasitics: slew and capacitance, setup in bounded passes, then hold
+# repair on global-route parasitics: slew and capacitance, then hold. setup is left to the routed
+# database's ECO stage: on the preview of run R4, a setup repair here had not ended its first pass after
+# ten minutes, because each move is routed again at once
 estimate_parasitics -global_routing
 report_worst_slack -max > $report_dir/5_1_grt_before.rpt
 report_tns >> $report_dir/5_1_grt_before.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 10 -skip_last_gasp -max_utilization 65
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 65
 set_dont_use {HB*xp67_ASAP7_75t_L}
