@@ -34,7 +34,7 @@ PLACE_STAMP := $(call stamp,place,$(CHAINS_STAMP),flow/place.tcl flow/timing.tcl
 
 OPENROAD = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/func.sdc STAGE_DIR=$(FLOW_DIR) openroad -no_init -exit
 
-.PHONY: all synth floorplan place ci ci-place check-floorplan picture clean model
+.PHONY: all synth floorplan place ci ci-place check-floorplan picture picture-routed clean model
 
 all: place
 
@@ -211,6 +211,9 @@ model:
 
 picture: $(PLACE_STAMP)
 	klayout -b -r scripts/picture.py -rd def_file=$(FLOW_DIR)/3_place.def -rd out_file=$(FLOW_DIR)/daugava_wqs_placed.png
+
+picture-routed: $(FINISH_STAMP)
+	klayout -b -r scripts/picture_routed.py -rd gds_file=$(FINAL_DIR)/daugava_wqs.gds -rd out_file=$(FINAL_DIR)/daugava_wqs_routed.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(LIB_DIR)

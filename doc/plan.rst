@@ -727,8 +727,13 @@ aiming at an aspect of 1.03 unless the stack needs more height. The plan
 started from 167 by 172 um. At ``RELEASE_DEPTH`` 128 (run P4) the netlist
 holds 6,492 um2 of standard cells after the scan swap, and the core comes out
 at 165.40 by 178.47 um (aspect 1.08) inside a die of 169.72 by 182.79 um, with
-a 2.16 um margin. The outline is written into the specification's limits at
-RTL freeze.
+a 2.16 um margin.
+
+The RTL is frozen at commit 2ba15ca. For that netlist the 53% starting
+utilization gives a core of 165.40 by 178.47 um (aspect 1.079, height over
+width) inside a die of 169.72 by 182.79 um (aspect 1.077), measured in runs R3
+and R4. This outline is held as a limit from now on: ``scripts/check_floorplan.py``
+fails on any other core or die size.
 
 =================== ===================== ============= ==================
 Macro               Size                  Count         Area

@@ -6,6 +6,10 @@ import odb
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_LIMIT = 1.3
+# the outline of the frozen netlist at 53% (runs R3 and R4), held from RTL freeze on
+CORE_OUTLINE = (165.40, 178.47)
+DIE_OUTLINE = (169.72, 182.79)
+OUTLINE_TOLERANCE = 0.01
 HALO = 1.08
 MIN_ROW = 14.0
 SITE_WIDTH = 0.054
@@ -120,6 +124,12 @@ used = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHe
 utilization = used / (core_width * core_height)
 print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, utilization {100 * utilization:.1f}%")
 check("aspect", [] if aspect <= ASPECT_LIMIT else [f"aspect {aspect:.3f} over {ASPECT_LIMIT}"])
+problems = []
+for name, area, outline in (("core", core, CORE_OUTLINE), ("die", die, DIE_OUTLINE)):
+    width, height = area[2] - area[0], area[3] - area[1]
+    if abs(width - outline[0]) > OUTLINE_TOLERANCE or abs(height - outline[1]) > OUTLINE_TOLERANCE:
+        problems.append(f"{name} {width:.2f} x {height:.2f} um against the frozen {outline[0]:.2f} x {outline[1]:.2f} um")
+check("outline", problems)
 check("utilization", [] if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
       else [f"utilization {100 * utilization:.1f}% against {100 * UTILIZATION:.0f}%"])
 

@@ -1,0 +1,107 @@
+Runs R3 and R4: the clock tree mended, then routed
+==================================================
+
+R3: the committed flow on a clean checkout
+------------------------------------------
+
+R3 ran ``make cts`` on a clean checkout of commit 24302cf at 8 threads, from
+an empty build folder, so every stage from synthesis was built again. The
+placed database equals P4 in cells (42,267 synthesized cells), outline (core
+165.40 x 178.47 um) and placed slack (+20.9 ps, TNS 0).
+
+``checks/clock_tree.tcl`` on its ``4_cts.odb``::
+
+  clock_tree: slow earliest 280.8 ps at u_wakeup.gen_slot[2].u_pool.u_macro/clk, latest 493.7 ps at u_qstate.gen_bank[3].u_queue.addr_q[33]_reg/CLK
+  clock_tree: FAIL, slow insertion 494 ps skew 213 ps macros 46 ps early, fast insertion 283 ps skew 126 ps macros 28 ps early over 7824 sinks, limits 350 and 80 ps
+
+Timing after the tree at SS, placement parasitics::
+
+  worst slack max -146.71
+  tns max -4256.83
+
+128 endpoints failed. The worst 72 were write-data pins of the pool macro of
+wakeup slot 2. Its clock path and the launching register's, from
+``report_checks -format full_clock_expanded``::
+
+     2   19.1  153.6   78.9   78.9 ^ core_clk (in)
+     2    7.2   23.6   54.8  133.7 ^ clkbuf_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+                19.3    0.4  503.5 ^ u_wakeup.u_refill.first_avail_q[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                31.5    0.5 1516.4 ^ u_wakeup.gen_slot[2].u_pool.u_macro/wd_in[11] (fakeram_256x64)
+                27.3    2.1 1438.9 ^ u_wakeup.gen_slot[2].u_pool.u_macro/clk (fakeram_256x64)
+                            -146.7   slack (VIOLATED)
+
+Diagnosis:
+
+* The pin net of ``core_clk`` is the whole 90 um trunk. The SDC's BUFx2
+  driving cell gives it a 154 ps slew, and the pin and the first tree buffer
+  take 134 ps of the 494.
+* The macro of slot 2 was clocked 241 ps before the register that launches
+  its write data. cts.tcl hung each macro buffer one level above the nearest
+  register leaf buffer, and for that macro the level above was the root of a
+  group tree.
+* The rest of the failing endpoints were clock-gate enables in the counter:
+  a gate is clocked at the top of the tree below it, while the flops that
+  launch its enable are clocked at its leaves.
+
+R3 was then routed globally in a scratch folder with the route.tcl of that
+commit (stopped before detailed routing): no overflow, 538,668 um of wire,
+224 hold buffers, and::
+
+  worst slack max -219.36
+  worst slack min 4.53
+  tns max -29937.18
+
+Fixes (commit 54d6853)
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A BUFx12 beside the clock pin drives the trunk.
+* Clock gates with more than 32 flops are split into clones of at most 32
+  flops by halving their flops along the longer side, each clone at the
+  middle of its flops: 29 gates took 99 clones.
+* Each macro's buffer hangs on the group-tree net whose arrival, plus 30 ps
+  for the buffer, clocks the macro 40 ps ahead of the mean register (387.4 ps),
+  chosen among buffers within 60 um. Only nets reached from the group gates
+  through buffers qualify, so that no macro is clocked behind a functional
+  clock gate (a first scratch try that took any clock net hung five macros
+  behind functional gates, and was discarded).
+* One site of padding each side of every cell from the tree stage on.
+* Global routing became its own stage (``make grt``) with a saved database,
+  and detailed routing takes ``ROUTE_THREADS`` (14).
+
+R4: the fixes, built by make
+----------------------------
+
+R4 is ``make route`` on the checkout of R3 after the fixes, at 8 threads up
+to global routing and 14 in detailed routing. Synthesis to placement were
+unchanged and were not built again. The tree stage gave the same figures as a
+scratch run of the same scripts at 4 threads.
+
+``checks/clock_tree.tcl`` on its ``4_cts.odb``::
+
+  clock_tree: slow earliest 342.8 ps at u_release.entry_cause_q[241]_reg/CLK, latest 440.5 ps at u_wakeup.u_refill.donor_word_q[52]_reg/CLK
+  clock_tree: FAIL, slow insertion 441 ps skew 98 ps macros 18 ps early, fast insertion 267 ps skew 63 ps macros 9 ps early over 7824 sinks, limits 350 and 80 ps
+
+Timing after the tree::
+
+  worst slack max -27.10
+  worst slack min 8.11
+  tns max -3701.29
+
+All 291 failing endpoints lie in the counter, on paths from
+``record_counter`` and ``record_valid`` through the record stage (E2) to the
+entry table and its clock-gate enables, about 35 cells deep::
+
+     2    1.9   36.4   68.7  491.4 v u_counter.record_counter[6]_reg/QN (SDFHx1_ASAP7_75t_L)
+     ...
+     1    0.6   40.0   11.3 1533.4 v u_counter.entry_flush[7]_reg/D (SDFHx1_ASAP7_75t_L)
+
+========= ============ ============ ========== ========= =========== ==========
+Run       SS insertion SS skew      FF skew    WNS (ps)  TNS (ns)    Endpoints
+========= ============ ============ ========== ========= =========== ==========
+R3 tree   494 ps       213 ps       126 ps     -146.7    -4.26       128
+R4 tree   441 ps       98 ps        63 ps      -27.1     -3.70       291
+========= ============ ============ ========== ========= =========== ==========
+
+A setup repair inside incremental global routing (tried on a scratch copy of
+R4's tree, bounded to 20 passes) had not ended its first pass after ten
+minutes, and was dropped from the global-route stage (commit 5dee7d5).
