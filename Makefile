@@ -200,10 +200,13 @@ checks: $(FINISH_STAMP)
 	exit $$status
 
 # the whole sign-off from a clean checkout: every stage, the command and the project's checks
+# the project's checks run beside the command, and the command's figures are recorded in runs/signoff.csv
 signoff: $(VIEWS_STAMP)
 	status=0; \
-	signoff run $(SIGNOFF) -j $(PLACE_THREADS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks > $(abspath $(BUILD))/checks.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF) -j $(PLACE_THREADS) --record || status=1; \
+	wait $$checks || status=1; \
+	cat $(abspath $(BUILD))/checks.log; \
 	exit $$status
 
 model:
