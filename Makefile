@@ -200,12 +200,15 @@ checks: $(FINISH_STAMP)
 	exit $$status
 
 # the whole sign-off from a clean checkout: every stage, the command and the project's checks
-# the project's checks run beside the command, and the command's figures are recorded in runs/signoff.csv
-signoff: $(VIEWS_STAMP)
+# the project's checks and the timing views are made beside the command, whose figures are recorded in
+# runs/signoff.csv
+signoff: $(FINISH_STAMP)
 	status=0; \
 	$(MAKE) checks > $(abspath $(BUILD))/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) views > $(abspath $(BUILD))/views.log 2>&1 & views=$$!; \
 	signoff run $(SIGNOFF) -j $(PLACE_THREADS) --record || status=1; \
 	wait $$checks || status=1; \
+	wait $$views || status=1; \
 	cat $(abspath $(BUILD))/checks.log; \
 	exit $$status
 
