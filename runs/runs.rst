@@ -19,4 +19,21 @@ R1    2ba15ca, depth 128        global route (detailed  -206      -57.6     +4.7
       route stopped)
 R2    R1's tree, route.tcl of   global route (detailed  -263      -35.0     +3.8   0        n/a   n/a       `route-1 <route-1.rst>`_
       ef736f3                   route not finished)
+R3    24302cf, clean checkout   clock tree; global      -147;     -4.3;     +7.8;  0        n/a   n/a       `route-3 <route-3.rst>`_
+                                route in scratch        -219      -29.9     +4.5
+R4    54d6853 and 5dee7d5       clock tree; global      -27;      -3.7;     +8.1;  0        R4_DRC R4_AREA   `route-3 <route-3.rst>`_
+                                route; R4_STAGE         -102      -30.9     +5.4
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2ba15ca: ``rtl/``, ``views/`` and
+``design.json`` have not changed since, and runs R3 and R4 were built from
+it. Its outline at the 53% starting utilization is a core of 165.40 x 178.47
+um (aspect 1.079) in a die of 169.72 x 182.79 um, held from now on by
+``scripts/check_floorplan.py``. A later change to the RTL needs a reason from a
+report, a review finding or a failing test, written in its commit and in the
+record of the run that follows it. The first such reason is already known: in
+R4 every failing setup path lies in the counter's record stage (see
+`route-3 <route-3.rst>`_).
