@@ -97,10 +97,10 @@ reason = "test_mode bypasses the reset synchronizers, and the tester changes the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req_toggle", "reg_rsp_toggle", "core_busy"]
+from = ["reg_req_toggle_reg", "reg_rsp_toggle_reg", "core_busy_reg"]
 reason = "toggle handshake of a register access between the ring node and the register file, and the core's reset state seen by the ring node"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_req_write", "reg_req_addr", "reg_req_wdata", "reg_rsp_rdata", "reg_rsp_status"]
+from = ["reg_req_write_reg", "reg_req_addr[*]_reg", "reg_req_wdata[*]_reg", "reg_rsp_rdata[*]_reg", "reg_rsp_status[*]_reg"]
 reason = "request and response words are held stable from before their toggle changes until the other side answers"
