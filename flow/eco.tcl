@@ -26,15 +26,16 @@ foreach inst [$block getInsts] {
 }
 
 # edits
-# setup first, in ten passes on the worst endpoint and then the critical-path threshold swaps, then hold.
-# on run R3's global-route database these settings took 78 s and gave 856 threshold swaps and 3 resized
-# cells; open-ended repair did not finish there. hold buffers keep the hold prefix that the hold check counts
+# only threshold swaps, which keep every wire: on run R4 the edits that need new wires (11 slew buffers, 4 pin
+# swaps and 2 hold buffers) made detailed routing check the whole design again, which had reached 20% of its
+# first pass after ten minutes. setup takes ten passes on the worst endpoint and then the critical-path
+# threshold swaps, with no buffering, cloning, pin swaps or downsizing. the hold and slew misses that are left
+# are reported here and listed
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 0 -skip_last_gasp -max_utilization 70
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 0 -allow_setup_violations -max_utilization 70
-set_dont_use {HB*xp67_ASAP7_75t_L}
+repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 0 -skip_last_gasp -skip_pin_swap \
+  -skip_buffering -skip_gate_cloning -skip_size_down -max_utilization 70
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # only new and resized cells move
 set held {}

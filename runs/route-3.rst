@@ -105,3 +105,66 @@ R4 tree   441 ps       98 ps        63 ps      -27.1     -3.70       291
 A setup repair inside incremental global routing (tried on a scratch copy of
 R4's tree, bounded to 20 passes) had not ended its first pass after ten
 minutes, and was dropped from the global-route stage (commit 5dee7d5).
+
+Static IR drop before routing, and two grid trials
+--------------------------------------------------
+
+``checks/ir_drop.tcl`` on R3's global-route database, with placement
+estimates for the wires and the stated macro powers (estimates), reported::
+
+  ir_drop: FAIL, storm VDD 19.2 mV (3.04%) VSS 26.0 mV (4.13%), shift VDD 17.6 mV (2.80%) VSS 23.6 mV (3.75%) at 1.25 times the workload power, limit 3% of 0.63 V
+
+The storm workload drew 50.9 mW at SS (24.0 mW of it in the macros). Its map
+shows one hot spot, at cells on the row ends beside the west edge of the
+first counter register file near the north edge (worst VSS node at 65.6,
+169.6 um, next to a row-end cell of that macro's halo), and on VSS a higher
+drop over the west quarter, which has no VSS bump column west of x = 50 um. Two scratch grids were
+built on the same database (``pdngen -ripup``, then the grid script with
+changes) and checked the same way:
+
+================================================ ============ ============
+Grid                                             storm VSS    shift VSS
+================================================ ============ ============
+committed (M8 1.6 um, M9 3.2 um, macro M5 0.12)  4.13%        3.75%
+M8 2.0 um, M9 8.0 um                             3.49%        3.19%
+and macro-grid M5 straps of 0.312 um             3.48%        3.19%
+================================================ ============ ============
+
+Wider top straps take about a sixth off, and the macro straps nothing; the
+rest lies in the lower grid (M1 and M2 rails, the M2 to M5 via stacks at a
+5.4 um pitch) under the counter and the west quarter. The grid was not
+changed in R4, whose drop is measured on the routed database below.
+
+R4: global and detailed routing
+-------------------------------
+
+Global routing ended with no overflow at 21.7% of the capacity (M2 36.9%,
+M3 38.2%) and 553,674 um of wire. Before repair the worst slack was -180 ps;
+repair_design mended one capacitance and seven slew violations with 15
+buffers, and the hold repair inserted 86 buffers. Then::
+
+  worst slack max -102.48
+  worst slack min 5.42
+  tns max -30929.47
+
+With no overflow, no antenna violation on the global routes, and every
+failing path in the counter's record stage, which routing cannot mend,
+detailed routing was started. It took 3 h 26 min at 14 threads and ended
+clean, with 440,517 um of wire and 634,287 vias:
+
+========= ============ ============ ==========
+Pass      Violations   Elapsed      CPU
+========= ============ ============ ==========
+0         18,467       43 min       8 h 22
+1         2,604        1 h 03       12 h 46
+2         1,980        47 min       9 h 06
+3         35           34 min       5 h 24
+4, 5      12, 12       7 and 2 min
+6         0            9 min        1 h 31
+========= ============ ============ ==========
+
+The first three passes end with one thread busy for minutes on the last few
+regions, so 14 threads took no less time than the 8 of R2 did. The 18,467
+violations of the first pass lie mostly on M2 and M3 as in R2 (R2: 17,413),
+among them 6,381 M2 end-of-line keep-out, 978 M2 shorts and 1,196 M3 spacing
+violations, so the one-site padding did not lower them.
