@@ -24,14 +24,19 @@ proc footprint {inst} {
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [footprint $inst] [$inst getLocation]]
 }
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed_before([$net getName]) 1
+  }
+}
 
 # edits
 # only threshold swaps, which keep every wire: on run R4 the edits that need new wires (11 slew buffers, 4 pin
 # swaps and 2 hold buffers) made detailed routing check the whole design again, which had reached 20% of its
 # first pass after ten minutes. setup takes ten passes on the worst endpoint and then the critical-path
 # threshold swaps, with no buffering, cloning, pin swaps or downsizing. the hold and slew misses that are left
-# are reported here and listed
-global_route -start_incremental
+# are reported here and listed. incremental global routing stays off: with it on, the swaps marked their
+# nets for routing again and removed the detailed wires of 837 nets in run R4
 repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 0 -skip_last_gasp -skip_pin_swap \
   -skip_buffering -skip_gate_cloning -skip_size_down -max_utilization 70
 report_worst_slack -min
@@ -53,7 +58,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# wires of every net whose pins changed or moved are routed again
+# a cell whose footprint or place changed would need new wires, which this stage does not make
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -67,15 +72,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+puts "eco: [llength [array names before]] cells before, [llength [$block getInsts]] after, [dict size $touched] nets touched"
+if {[dict size $touched]} {
+  error "eco: [dict size $touched] nets touched by moved or resized cells, and this stage routes nothing"
+}
+
+# every net that was routed before is routed still
+set unrouted 0
+foreach net [$block getNets] {
+  if {[info exists routed_before([$net getName])] && [$net getWire] eq "NULL"} {
+    incr unrouted
   }
 }
-puts "eco: [llength [array names before]] cells before, [llength [$block getInsts]] after, [dict size $touched] nets to route again"
-global_route -end_incremental
-if {[dict size $touched]} {
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: $unrouted of [array size routed_before] routed nets lost their wires"
+if {$unrouted} {
+  error "eco: $unrouted nets lost their wires"
 }
 global_connect
 

@@ -168,3 +168,31 @@ regions, so 14 threads took no less time than the 8 of R2 did. The 18,467
 violations of the first pass lie mostly on M2 and M3 as in R2 (R2: 17,413),
 among them 6,381 M2 end-of-line keep-out, 978 M2 shorts and 1,196 M3 spacing
 violations, so the one-site padding did not lower them.
+
+R4: ECO stage, fill and GDS
+---------------------------
+
+The ECO stage reads the routed database, extracts it with the kit's rules and
+repairs on those parasitics. Its first version (commit d4ea677) found::
+
+  worst slack max -121.43
+  worst slack min -0.40
+  tns max -30834.11
+
+and made 11 slew and capacitance buffers on 7 nets, 435 threshold swaps, 4 pin
+swaps and 2 hold buffers (22 nets to route again). Its detailed routing then
+checked the whole design again and had reached 20% of its first pass after
+ten minutes, too slow for this session, so it was stopped. The stage now makes
+only threshold swaps, which keep every footprint and wire (commit 2384409).
+That version swapped 416 cells and routed nothing again; on parasitics
+extracted afterwards::
+
+  eco: 59698 cells before, 59698 after, 0 nets to route again
+  worst slack max -79.86
+  worst slack min -4.46
+  tns max -8868.08
+
+Setup gained 42 ps and TNS fell from -30.8 to -8.9 ns, but the faster SLVT
+cells took hold at FF from -0.40 to -4.46 ps, since the stage no longer
+inserts hold buffers. The fill and the GDS followed (``stream: ... 177 cells,
+0 errors``).
