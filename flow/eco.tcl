@@ -35,8 +35,10 @@ foreach net [$block getNets] {
 # swaps and 2 hold buffers) made detailed routing check the whole design again, which had reached 20% of its
 # first pass after ten minutes. setup takes ten passes on the worst endpoint and then the critical-path
 # threshold swaps, with no buffering, cloning, pin swaps or downsizing. the hold and slew misses that are left
-# are reported here and listed. incremental global routing stays off: with it on, the swaps marked their
-# nets for routing again and removed the detailed wires of 837 nets in run R4
+# are reported here and listed. incremental global routing is started, because a swap calls back into the
+# global router and crashes it otherwise, but it is never ended: its end removed the detailed wires of the
+# 837 nets of the swapped cells in run R4
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 0 -skip_last_gasp -skip_pin_swap \
   -skip_buffering -skip_gate_cloning -skip_size_down -max_utilization 70
 report_worst_slack -min
