@@ -119,7 +119,7 @@ BACKEND := flow/corners.tcl flow/settings.tcl flow/timing.tcl constraints/func.s
 CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP),flow/cts.tcl $(BACKEND))
 GRT_STAMP := $(call stamp,grt,$(CTS_STAMP),flow/grt.tcl $(BACKEND))
 ROUTE_STAMP := $(call stamp,route,$(GRT_STAMP),flow/route.tcl $(BACKEND))
-ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP),flow/eco.tcl $(BACKEND))
+ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP),flow/eco.tcl flow/eco_swap.py $(BACKEND))
 FINISH_STAMP := $(call stamp,finish,$(ECO_STAMP),flow/finish.tcl flow/stream.py $(BACKEND))
 VIEWS_STAMP := $(call stamp,views,$(FINISH_STAMP),flow/views.tcl $(BACKEND) constraints/capture.sdc constraints/shift.sdc)
 export FINAL_DIR VIEWS_DIR PYTHON_EXE
