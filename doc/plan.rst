@@ -804,15 +804,23 @@ clock are moved to the middle of the central strip, so the trunk runs up the
 strip from the pin and every group tree starts at the center. Each group
 gate is the strongest LVT clock gate (``ICGx5_ASAP7_75t_L``), because the
 wrapper's gate would be the slowest stage of the trunk. The tree is built
-with LVT buffers of x4 to x12 and its wires estimated on M5 and M6.
+with LVT buffers of x4 to x12 and its wires estimated on M5 and M6. A BUFx12
+beside the clock pin drives the trunk, since the neighbor's driving cell
+(BUFx2 in the SDC) cannot drive 90 um of wire with a sharp edge. A functional
+clock gate with more than 32 flops is split into clones of at most 32 flops,
+grouped by location, each clone at the middle of its flops, so that the tree
+below a gate is shallow and its enable loses little to the tree.
 
 Macro clock pins are left out of the tree builder's view and hung on the
 register tree afterwards, because a macro clock pin loads its net like fifty
-flops. Each macro gets a buffer of its own beside its pins, driven from the
-net one level above the register leaf buffer nearest to it. The macro is then
-clocked about one buffer delay, near 40 ps, ahead of the registers around it,
+flops. Each macro gets a BUFx12 of its own beside its pins, driven from the
+group-tree net within 60 um whose arrival, plus about 30 ps for the buffer,
+clocks the macro 40 ps ahead of the mean register. Only nets reached from the
+group gates through buffers qualify, so no macro is clocked behind a
+functional gate. The macro is then clocked ahead of the registers around it,
 inside the 80 ps skew, which gives its input hold paths room and its read
-stage time. Every group gate passes every edge outside shift and the macros
+stage time. In run R4 the macros came out 18 ps ahead at SS, so the buffer
+takes more than the 30 ps allowed for it. Every group gate passes every edge outside shift and the macros
 are disabled in shift, so a macro may take the tree of any group.
 
 Power grid

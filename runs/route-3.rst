@@ -182,17 +182,81 @@ repairs on those parasitics. Its first version (commit d4ea677) found::
 and made 11 slew and capacitance buffers on 7 nets, 435 threshold swaps, 4 pin
 swaps and 2 hold buffers (22 nets to route again). Its detailed routing then
 checked the whole design again and had reached 20% of its first pass after
-ten minutes, too slow for this session, so it was stopped. The stage now makes
-only threshold swaps, which keep every footprint and wire (commit 2384409).
-That version swapped 416 cells and routed nothing again; on parasitics
-extracted afterwards::
+ten minutes, too slow for this session, so it was stopped. The stage was cut
+to threshold swaps, which keep every footprint and wire (commit 2384409).
+That version swapped 416 cells and, on parasitics extracted afterwards,
+reported -79.86 ps of setup, -4.46 ps of hold and -8.87 ns of TNS, but the
+sign-off run on its GDS found 837 nets open: incremental global routing, on
+during the swaps, had removed the wires of every net of a swapped cell.
+Without it, a swap crashed in the global router's callback (``addDirtyNet``,
+commit f890f44). The stage now chooses the swaps in OpenROAD, writes them to
+a list, and ``flow/eco_swap.py`` makes them with odb in a database that no
+router watches (commit f75099c)::
 
-  eco: 59698 cells before, 59698 after, 0 nets to route again
-  worst slack max -79.86
-  worst slack min -4.46
-  tns max -8868.08
+  eco: 59698 cells, 416 threshold swaps
+  eco_swap: 416 cells swapped, 53734 routed nets kept their wires
 
-Setup gained 42 ps and TNS fell from -30.8 to -8.9 ns, but the faster SLVT
-cells took hold at FF from -0.40 to -4.46 ps, since the stage no longer
-inserts hold buffers. The fill and the GDS followed (``stream: ... 177 cells,
-0 errors``).
+The slew buffers, pin swaps and hold buffers that need new wires are not
+made, and their misses stand in the sign-off run below. The fill and the GDS
+followed.
+
+R4: the whole sign-off run and the project's checks
+---------------------------------------------------
+
+``make signoff`` on the checkout of commit f75099c ran the command in full at
+12 cores (``signoff run signoff/daugava_wqs.toml -j 12 --record``, 25 minutes)
+beside the timing views and the project's checks. Its last line::
+
+  SIGNOFF FAIL daugava_wqs (not signed off): 19 passed; failed: routing, power, ir, drc, lvs, electrical, record; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Routing, power, the command's IR drop, DRC, LVS and record failed only on
+their pending rows (``nothing fails under the pending row``), which were then
+removed. DRC ran on 65 of the die's 323 windows and left aside 45,394 markers
+of 15 rules that stock blocks break too; LVS traced the metal to the cells'
+pins, since the kit has no LVS deck. The misses, now in ``signoff/pending``:
+
+* slack: func setup at SS -101.5 ps inside the core (417 endpoints, all in the
+  counter's record stage) and -3.26 ns on 16 scan inputs at their 4 ns budget;
+  func hold -0.4 ps at FF and -85 ps at SS on scan inputs; capture hold
+  -473 ps at SS from ``ring_rst_n`` and 145 endpoints from the scan, reset and
+  ring inputs; shift hold -408 ps at SS (``reg_rsp_rdata[28]`` to
+  ``reg_req_wdata[27]/SI``).
+* electrical: 19 pins over the 0.32 ns slew limit at SS and one over the
+  capacitance limit (23.3 fF against 23.04 fF).
+* clocks: clock slew at TT 66.1 ps against 60 ps on 5 pins, and in capture
+  the ring node's port registers up to 398 ps from their mean.
+
+Worst internal slack per mode and corner, from the command's ``sta.tsv``
+(scan-input paths left out):
+
+========= ====== ================ ================
+Mode      Corner Setup (ps)       Hold (ps)
+========= ====== ================ ================
+func      SS     -101.5           +20.0
+func      FF     +301.5           -0.4
+capture   SS     +1,222.5         -472.6
+capture   FF     +1,621.2         -287.3
+shift     SS     +1,322.1         -408.2
+shift     FF     +1,621.9         -251.2
+========= ====== ================ ================
+
+The project's checks on the final database and netlist:
+
+=========================== ====================================================================
+Check                       Result
+=========================== ====================================================================
+checks/clock_tree.tcl       FAIL, SS insertion 437 ps skew 110 ps, FF 270 ps and 74 ps, macros
+                            18 ps early, over 7,824 sinks
+checks/utilization.tcl      PASS, 53.0% at the start, 57.1% at the end
+checks/vt_share.tcl         PASS, SLVT 3.3% of 53,532 cells
+checks/hold_buffers.tcl     PASS, 4,503 buffers, 328.3 um2, 4.27% of cell area
+checks/ir_drop.tcl          FAIL, storm VDD 3.24% VSS 4.32%, shift VDD 2.98% VSS 3.93% at 1.25
+                            times the power (maps: ``ir_storm_r4.png``, ``ir_shift_r4.png``)
+checks/scan_balance.py      PASS, 16 chains of 494 to 495 flops, groups 1,977 to 1,978
+checks/scan_shift.sh        SCAN PASS, 15,867 bits unloaded, 0 wrong, longest chain 495
+checks/reset_xcheck.sh      XCHECK PASS on the final netlist, 440 cycles (run by hand beside
+                            ``make checks``, which had not reached it when this was written)
+=========================== ====================================================================
+
+The routed layout, drawn from the GDS by ``make picture-routed``, is
+``route_4.png``.

@@ -21,8 +21,8 @@ R2    R1's tree, route.tcl of   global route (detailed  -263      -35.0     +3.8
       ef736f3                   route not finished)
 R3    24302cf, clean checkout   clock tree; global      -147;     -4.3;     +7.8;  0        n/a   n/a       `route-3 <route-3.rst>`_
                                 route in scratch        -219      -29.9     +4.5
-R4    54d6853 and 5dee7d5       clock tree; global      -27;      -3.7;     +8.1;  0        R4_DRC R4_AREA   `route-3 <route-3.rst>`_
-                                route; R4_STAGE         -102      -30.9     +5.4
+R4    54d6853 to f75099c        GDS and whole sign-off  -102;     -30.9;    +5.4;  0        0     7,679     `route-3 <route-3.rst>`_
+                                (global route; signoff) -101.5    n/a       -0.4
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 
 RTL freeze
