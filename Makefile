@@ -110,6 +110,7 @@ ci-place: check-floorplan
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS)
+	checks/capture_protocol.sh $(abspath $(BUILD))/capture_rtl
 	$(MAKE) ci-place
 
 FINAL_DIR := $(abspath $(BUILD)/final)
@@ -235,6 +236,8 @@ checks: $(FINISH_STAMP)
 	IR_DIR=$(CHECK_DIR)/ir $(CHECK) checks/ir_drop.tcl > $(CHECK_DIR)/ir_drop.log 2>&1 || status=1; \
 	python3 checks/scan_balance.py $(FINAL_DIR)/daugava_wqs.odb > $(CHECK_DIR)/scan_balance.log 2>&1 || status=1; \
 	checks/scan_shift.sh $(CHECK_DIR)/scan_shift $(FINAL_DIR)/daugava_wqs.v > $(CHECK_DIR)/scan_shift.log 2>&1 || status=1; \
+	(checks/capture_protocol.sh $(CHECK_DIR)/capture && checks/capture_protocol.sh $(CHECK_DIR)/capture $(FINAL_DIR)/daugava_wqs.v) \
+	  > $(CHECK_DIR)/capture_protocol.log 2>&1 || status=1; \
 	checks/reset_xcheck.sh $(CHECK_DIR)/xcheck_rtl > $(CHECK_DIR)/xcheck_rtl.log 2>&1 || status=1; \
 	checks/reset_xcheck.sh $(CHECK_DIR)/xcheck_final $(FINAL_DIR)/daugava_wqs.v > $(CHECK_DIR)/xcheck_final.log 2>&1 || status=1; \
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)\|^SCAN \|^XCHECK \|PASS\|FAIL" $(CHECK_DIR)/*.log | sort -u; \

@@ -16,25 +16,9 @@ for flavour in R L SL; do
   done
 done
 
-# icarus reads neither every construct of the rtl nor its assertions, so the rtl is
-# elaborated by yosys and mapped to plain gates first
 if [ -z "$netlist" ]; then
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-  libs=$FLOW_HOME/platforms/asap7/lib/NLDM
-  yosys -q -l "$out/elaborate.log" -p "
-    read_liberty -lib $(ls $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
-    read_liberty -lib $libs/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
-    read_liberty -lib $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-    read_liberty -lib $libs/fakeram_256x64.lib
-    read_liberty -lib $libs/fakeregfile_128x64.lib
-    read_slang --ignore-assertions --top daugava_wqs ${rtl[*]}
-    hierarchy -check -top daugava_wqs
-    proc
-    memory
-    opt_clean
-    techmap
-    opt_clean
-    write_verilog -noattr $out/rtl_elaborated.v" || { echo "XCHECK FAIL: elaboration"; exit 1; }
+  source checks/elaborate.sh
+  elaborate_rtl "$out" "" || { echo "XCHECK FAIL: elaboration"; exit 1; }
   sources=("$out/rtl_elaborated.v")
 else
   sources=("$netlist")

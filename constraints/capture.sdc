@@ -39,14 +39,16 @@ set_input_delay {*}$test_reference -min 0 [get_ports rel_ready]
 
 # scan inputs, unused in capture
 # each scan input reaches only the SI pin of its chain's first flop, and scan_en at 0 keeps SI unselected, so
-# its data is not captured. the tester holds the pins still through the capture pulses, so they are bounded
-# and have no hold check. checks/scan_balance.py fails if a scan input reaches any other pin
+# its data is not captured. the tester changes the pins only with the test clock stopped, so they are bounded
+# and have no hold check. checks/scan_balance.py fails if a scan input reaches any other pin, and
+# checks/capture_protocol.sh asserts the stopped clock at the ports
 set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 
 # resets
 # test_mode bypasses the reset synchronizers, and the tester changes the reset pins only with the test clock
-# stopped, so they are bounded to one test clock and their hold and removal checks are void
+# stopped, four test clocks before the next edge, so they are bounded to one test clock and their hold and
+# removal checks are void. checks/capture_protocol.sh asserts the stopped clock at the ports
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
@@ -57,11 +59,14 @@ set_input_delay {*}$test_reference -max 4000 $tester_inputs
 set_input_delay {*}$test_reference -min 0 $tester_inputs
 set_output_delay {*}$test_reference -max 4000 $tester_outputs
 set_output_delay {*}$test_reference -min 0 $tester_outputs
-# the tester drives the ring pins no faster than the 10 ns shift clock, so they have four test clocks
+# the tester changes the ring inputs only with the test clock stopped, after its last edge and four test clocks
+# before the next, so they have four test clocks. checks/capture_protocol.sh asserts this at the ports
 set_multicycle_path -setup 4 -from $tester_inputs
-# the hold check of the tester inputs stays on the launching edge
+# no edge falls between the change and the first edge that samples it, so the hold check stays on the last
+# edge before the change
 set_multicycle_path -hold 3 -from $tester_inputs
-# the tester strobes the ring and scan outputs no faster than the 10 ns shift clock, so they have four test clocks
+# the tester strobes the ring and scan outputs with the test clock stopped, four test clocks after its last edge,
+# so they have four test clocks. checks/capture_protocol.sh asserts this at the ports
 set_multicycle_path -setup 4 -to $tester_outputs
-# the hold check of the tester outputs stays on the launching edge
+# the strobe comes before the next edge, so the hold check stays on the launching edge
 set_multicycle_path -hold 3 -to $tester_outputs

@@ -323,10 +323,78 @@ Chain lengths             495 or 496 (chains 0, 4, 8, 12 hold 496)     R7
 Shift clock               100 MHz per group, groups 2.5 ns apart       plan
 ========================= ============================================ ======
 
-The tester must hold both resets released in shift. In capture it must change
-the ring inputs, and strobe the ring outputs and ``scan_out``, at most once in
-four test clocks (10 ns), hold the scan inputs still, and change the reset
-pins only with the test clock stopped.
+The tester must hold both resets released in shift. Capture is applied in
+tester cycles of one test clock (2.5 ns), and the test clock may be held low
+for any number of cycles. The tester must follow these rules in capture:
+
+* The ring inputs, the reset pins and the scan inputs change only while the
+  test clock is stopped, after its last rising edge and at least four test
+  clocks (10 ns) before the next one.
+* One or more rising edges then follow at the 2.5 ns period, with those pins
+  held still through every edge.
+* The ring outputs and ``scan_out`` are strobed only while the test clock is
+  stopped, at least four test clocks after its last rising edge and before the
+  next one.
+
+The multicycle paths of four test clocks on the ring and scan ports and the
+bounds on the resets and scan inputs in ``capture.sdc`` rest on these rules.
+``checks/capture_protocol.sh`` simulates the block in capture with a tester
+model that follows them, on the RTL in CI and on the final netlist in ``make
+checks``. A monitor at the ports flags every rising edge that comes less than
+10 ns after a change of those inputs (assertion A1) and every strobe less than
+10 ns after an edge (A2). The run resets the block from the pins, then writes
+and reads registers over the ring with one edge per ring word, and checks every
+response. A second run moves ``ring_in_valid`` one edge early, and the check
+passes only if A1 flags it. On the netlist the strobed ring outputs must equal
+those of the RTL run. ``scan_out`` is logged but not compared, because the
+chain ends are flops without reset that this stimulus never loads. The
+simulations have no path delays, so they check the protocol and the captured
+function, not the timing of the paths.
+
+Timing exceptions
+-----------------
+
+Every exception of the three SDCs is listed below with its reason and what
+covers it. The crossings between ``core_clk`` and ``ring_clk`` and the
+asynchronous resets in func lie between clocks, and ``signoff`` checks their
+synchronizers (crossings). The exceptions inside one clock are covered by a
+structural check or a testbench assertion.
+
+======= ====================================== ================================ ==================================
+Mode    Exception                              Reason                           Covered by
+======= ====================================== ================================ ==================================
+func    ``test_mode`` at 0, ``scan_en`` at 0   functional operation             capture and shift timed as modes
+                                                                                of their own by ``signoff``
+func    ``scan_in*``: 1,176 ps bound, no       reaches only the SI pin of its   ``checks/scan_balance.py`` (no
+        hold check                             chain's first flop, unselected   other load, every SE pin from
+                                               while ``scan_en`` is 0           ``scan_en``)
+func    ``ring_clk`` to ``core_clk`` and back: toggle handshakes through two-   ``signoff`` crossings, testbench
+        1,176 ps bound, no hold check          flop synchronizers               ring runs
+func    resets: 1,176 ps bound, no hold check  asynchronous, reach only two-    ``signoff`` crossings, testbench
+                                               flop synchronizers               reset runs
+capture ``test_mode`` at 1, ``scan_en`` at 0   capture                          func and shift timed as modes of
+                                                                                their own by ``signoff``
+capture ``scan_in*``: 2,500 ps bound, no       unselected while ``scan_en`` is  ``checks/scan_balance.py``,
+        hold check                             0, changed with the clock        ``checks/capture_protocol.sh`` A1
+                                               stopped
+capture resets: 2,500 ps bound, no hold or     synchronizers bypassed, changed  ``checks/capture_protocol.sh`` A1
+        removal check                          with the clock stopped
+capture ring inputs: multicycle of 4 for       changed with the clock stopped,  ``checks/capture_protocol.sh`` A1
+        setup, 3 for hold                      10 ns before the next edge       and its early variant
+capture ring outputs, ``scan_out``:            strobed with the clock stopped,  ``checks/capture_protocol.sh`` A2
+        multicycle of 4 for setup, 3 for hold  10 ns after the last edge
+shift   ``shift_clk0`` to ``shift_clk3`` on    group gate k passes every fourth ``checks/scan_shift.sh`` (every
+        the group gates                        test clock edge from edge k      chain on the final netlist)
+shift   ``test_mode`` at 1, ``scan_en`` at 1   shift                            func and capture timed as modes
+                                                                                of their own by ``signoff``
+shift   resets at 1                            held released by the tester      ``checks/scan_shift.sh`` shifts
+                                                                                with both released
+======= ====================================== ================================ ==================================
+
+The flow's own constraints (``flow/timing.tcl``) add two more for repair
+only. They leave ``scan_en`` free in func, so that the chain paths get hold
+repair, and cut the scan inputs, which then reach the chains under the core
+clock that no mode times. Sign-off never reads them.
 
 Supply
 ------

@@ -82,9 +82,12 @@ shift   1             1           chains shift, group k on ``shift_clk<k>``
 ``test_mode`` low with ``scan_en`` high is not used. In capture and shift the
 reset synchronizers are bypassed, so ``core_rst_n`` and ``ring_rst_n`` act
 directly on the flops. In capture the intake, completion and re-injection
-ports keep their budgets against the test clock. The tester must change the
-ring inputs and the reset pins, and strobe the ring outputs and ``scan_out``,
-at most once in four test clocks (10 ns). These ports therefore have 4 ns
+ports keep their budgets against the test clock. The ring inputs, the reset
+pins and the scan inputs change only while the tester holds the test clock
+low, after its last rising edge and at least four test clocks (10 ns) before
+the next one, and they are held through every edge of a burst. The ring
+outputs and ``scan_out`` are strobed only with the clock stopped, at least
+10 ns after the last rising edge. The ring and scan ports therefore have 4 ns
 against the test clock as a multicycle of four. In shift both resets are held
 released, and the ring ports are timed against ``shift_clk0``.
 

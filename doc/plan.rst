@@ -594,9 +594,17 @@ shift   1             1           ``shift_clk0`` to ``shift_clk3``
 ======= ============= =========== ===================================
 
 In capture, the ring and scan ports cannot meet their 4 ns budget against the
-2.5 ns test clock. The tester changes and strobes them no faster than the
-10 ns shift clock, so they are timed with a multicycle of four test clocks,
-and the constraint says so beside the exception.
+2.5 ns test clock, and group 0's gate passes every edge, so the ring node
+samples its inputs on each one. The tester therefore changes the ring inputs,
+the reset pins and the scan inputs only with the test clock stopped, after its
+last rising edge and at least four test clocks (10 ns) before the next, and
+holds them through every edge of a burst. It strobes the ring outputs and
+``scan_out`` only with the clock stopped, at least four test clocks after the
+last rising edge. Under these rules no edge falls inside the four test clocks
+that a port is given, so the ports are timed with a multicycle of four test
+clocks. ``checks/capture_protocol.sh`` asserts the rules at the ports in a
+capture simulation, and the integration notes list every exception with what
+covers it.
 
 The group gates are ``u_clocks/u_group_gate_0`` to ``u_group_gate_3``, with
 the kit cell ``u_icg`` inside and the shift clocks defined on its ``GCLK``

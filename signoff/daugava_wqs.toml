@@ -107,8 +107,9 @@ name = ["rel_valid", "rel_data*"]
 modes = ["capture", "shift"]
 output_ns = [0.0, 0.47]
 
-# the tester moves the ring pins and strobes scan_out no faster than the shift clock. the scan inputs are
-# unused in capture and bounded in its SDC
+# the tester moves the ring inputs and strobes the ring outputs and scan_out only with the test clock stopped,
+# four test clocks from its edges, so they keep 4 ns as a multicycle of four. the scan inputs are unused in
+# capture and bounded in its SDC
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*", "scan_out*"]
 modes = ["capture"]
