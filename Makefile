@@ -124,7 +124,7 @@ GRT_STAMP := $(call stamp,grt,$(BALANCE_STAMP),flow/grt.tcl $(BACKEND))
 ROUTE_STAMP := $(call stamp,route,$(GRT_STAMP),flow/route.tcl $(BACKEND))
 ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP),flow/eco.sh flow/eco.tcl flow/eco_swap.py flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl $(BACKEND))
 FINISH_STAMP := $(call stamp,finish,$(ECO_STAMP),flow/finish.tcl flow/stream.py $(BACKEND))
-VIEWS_STAMP := $(call stamp,views,$(FINISH_STAMP),flow/views.tcl flow/timing_model.tcl $(BACKEND) constraints/capture.sdc constraints/shift.sdc)
+VIEWS_STAMP := $(call stamp,views,$(FINISH_STAMP),flow/views.tcl flow/timing_model.tcl scripts/model_slack.tcl scripts/model_derate.py scripts/model_table.py $(BACKEND) constraints/capture.sdc constraints/shift.sdc)
 export FINAL_DIR VIEWS_DIR PYTHON_EXE
 
 .PHONY: cts balance grt route eco final views views-database model-check checks signoff
@@ -195,31 +195,43 @@ $(VIEWS_STAMP): $(FINISH_STAMP)
 # the hand-off views of one routed database, without building the stages before it
 VIEWS_DATABASE ?= $(FINAL_DIR)/daugava_wqs.odb
 VIEWS_OPENROAD = STAGE_IN=$(VIEWS_DATABASE) $(OPENROAD) -threads $(THREADS)
+RAW_MODEL_DIR := $(abspath $(BUILD)/raw_model)
 
+# the raw Liberty models carry no OCV. each is timed against the flat block at its corner, and the
+# difference at every port, with a margin, goes into the model in the views, which is then checked
 views-database:
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) $(FLOW_DIR)
+	rm -rf $(VIEWS_DIR) $(RAW_MODEL_DIR) && mkdir -p $(VIEWS_DIR) $(RAW_MODEL_DIR) $(FLOW_DIR)
 	(cd $(FLOW_DIR) && $(VIEWS_OPENROAD) $(CURDIR)/flow/views.tcl > $(FLOW_DIR)/7_views.log 2>&1) \
 	  || { tail -20 $(FLOW_DIR)/7_views.log; exit 1; }
 	for corner in slow typical fast; do \
-	  (cd $(FLOW_DIR) && CORNERS=$$corner $(VIEWS_OPENROAD) $(CURDIR)/flow/timing_model.tcl > $(FLOW_DIR)/7_views_$$corner.log 2>&1) \
-	    || { tail -20 $(FLOW_DIR)/7_views_$$corner.log; exit 1; }; \
+	  (cd $(FLOW_DIR) && CORNERS=$$corner MODEL_DIR=$(RAW_MODEL_DIR) $(VIEWS_OPENROAD) $(CURDIR)/flow/timing_model.tcl \
+	    > $(FLOW_DIR)/7_views_$$corner.log 2>&1) || { tail -20 $(FLOW_DIR)/7_views_$$corner.log; exit 1; }; \
+	  for side in flat model; do \
+	    (cd $(RAW_MODEL_DIR) && SIDE=$$side CORNERS=$$corner OUT_DIR=$(RAW_MODEL_DIR) MODEL_DIR=$(RAW_MODEL_DIR) $(VIEWS_OPENROAD) \
+	      $(CURDIR)/scripts/model_slack.tcl > $(RAW_MODEL_DIR)/$${side}_$$corner.log 2>&1) \
+	      || { tail -20 $(RAW_MODEL_DIR)/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	  python3 scripts/model_derate.py $(RAW_MODEL_DIR) $$corner $(VIEWS_DIR)/daugava_wqs_$$corner.lib || exit 1; \
 	done
 	cd $(VIEWS_DIR) && sha256sum $(FINAL_DIR)/daugava_wqs.gds * > views.sha256
 	cat $(VIEWS_DIR)/views.sha256
+	$(MAKE) model-check
 
-# port slack of the Liberty model in a top of its own against the flat routed block, setup at SS and hold at FF
+# port slack of the Liberty model in a top of its own against the flat routed block, setup at SS and TT and
+# hold at FF. it fails on a port where the model is optimistic, or pessimistic beyond scripts/model_table.py's limit
 MODEL_CHECK_DIR := $(abspath $(BUILD)/model_check)
 
 model-check:
 	rm -rf $(MODEL_CHECK_DIR) && mkdir -p $(MODEL_CHECK_DIR)
-	for side in flat model; do \
-	  for corner in slow fast; do \
-	    (cd $(MODEL_CHECK_DIR) && SIDE=$$side CORNERS=$$corner OUT_DIR=$(MODEL_CHECK_DIR) $(VIEWS_OPENROAD) $(CURDIR)/scripts/model_slack.tcl \
-	      > $(MODEL_CHECK_DIR)/$${side}_$$corner.log 2>&1) || { tail -20 $(MODEL_CHECK_DIR)/$${side}_$$corner.log; exit 1; }; \
+	for corner in slow typical fast; do \
+	  for side in flat model; do \
+	    (cd $(MODEL_CHECK_DIR) && SIDE=$$side CORNERS=$$corner OUT_DIR=$(MODEL_CHECK_DIR) MODEL_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) \
+	      $(CURDIR)/scripts/model_slack.tcl > $(MODEL_CHECK_DIR)/$${side}_$$corner.log 2>&1) \
+	      || { tail -20 $(MODEL_CHECK_DIR)/$${side}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	python3 scripts/model_table.py $(MODEL_CHECK_DIR) slow fast > $(MODEL_CHECK_DIR)/table.rst
-	cat $(MODEL_CHECK_DIR)/table.rst
+	status=0; python3 scripts/model_table.py $(MODEL_CHECK_DIR) slow typical fast > $(MODEL_CHECK_DIR)/table.rst || status=1; \
+	  cat $(MODEL_CHECK_DIR)/table.rst; exit $$status
 
 # the project's own checks, each one PASS or FAIL line, every one run even after a failure
 CHECK = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/func.sdc DATABASE=$(FINAL_DIR)/daugava_wqs.odb \

@@ -38,7 +38,8 @@ parasitics      ``views/daugava_wqs.spef``      OpenRCX with the kit's ``rcx_pat
 constraints     ``views/func.sdc``,             copies of ``constraints/``
                 ``capture.sdc``, ``shift.sdc``
 timing model    ``views/daugava_wqs_slow.lib``, ``write_timing_model`` in func mode, one OpenROAD session
-                ``_typical.lib``, ``_fast.lib`` for each corner
+                ``_typical.lib``, ``_fast.lib`` for each corner, with each port's OCV share added by
+                                                ``scripts/model_derate.py``
 =============== =============================== ============================================================
 
 The kit has one set of extraction rules, so one SPEF serves SS, TT and FF. It
@@ -55,10 +56,9 @@ extracted parasitics.
 
 ``write_timing_model`` ignores ``set_timing_derate``: a model written with
 the late derate at 2.0 and the early derate at 0.5 was identical to the
-stock one. The models therefore carry nominal delays. The top's own OCV
-derates reach the model's clock-to-output arcs, but not its setup and hold
-constraints, which hold the block's input paths and clock latency without
-derate. The section on the timing model below gives what this costs.
+stock one. Its raw output therefore carries nominal delays, and the views
+stage adds to each port the share of the block's OCV that the flat block
+shows there, as the section on the timing model below describes.
 
 The models cover func only. The top's capture and shift modes are timed with
 the flat netlist, the SPEF and ``capture.sdc`` or ``shift.sdc``, because the
@@ -192,63 +192,84 @@ them only with the test clock stopped.
 Timing model against the block
 ------------------------------
 
+``write_timing_model`` leaves out the OCV derates of the func SDC (5% on
+cells and nets, 10% on the macros), and its model is written with an ideal
+edge at each clock port, while the block's clock ports are driven by the
+neighbor's BUFx2. Against the flat block, the raw model is therefore
+optimistic at every timed port, by up to 41 ps of setup at SS (``rel_ready``,
+whose path runs to the output register's load enable) and 15 ps of hold at FF.
+``make views`` corrects this port by port. For each corner it writes the raw
+model into ``build/raw_model``, times the flat routed block and the raw model
+there with ``scripts/model_slack.tcl``, and ``scripts/model_derate.py`` moves
+each functional and ring port of the raw model by the model's slack minus the
+block's, plus 2 ps of margin. An input's constraint tables grow by that amount,
+and an output's delay tables (``cell_rise`` and ``cell_fall`` of every
+``rising_edge`` arc) grow by it for setup or shrink by it for hold. The moved
+models go to ``build/views`` with a comment that names the generator, and the
+raw ones stay in ``build/raw_model``.
+
+One delay table at an output cannot be pessimistic for both setup and hold,
+so each model serves one check. The slow and typical models serve setup, with
+their ``setup_rising`` tables and output delays moved. The fast model serves
+hold, with its ``hold_rising`` tables and output delays moved. The other
+check of each model is left as written and is optimistic, so a top that
+times hold at SS or TT, or setup at FF, must use the flat netlist and SPEF
+for it.
+
 ``make model-check`` (on ``build/views`` and the database that
-``VIEWS_DATABASE`` names) times the Liberty model as the one cell of a small
+``VIEWS_DATABASE`` names) times each Liberty model as the one cell of a small
 top, read with the func SDC, so that clocks, port delays, drivers, loads and
 derates are those of the block. It compares the slack at each port with that
 of the flat routed block, timed from the final database with its SPEF and the
-same SDC. Setup is compared at SS and hold at FF. The block's port delays
-count from its reference register, while the small top's count from the clock
-edge at its port, so the model's slack is moved by that register's late
-arrival for setup and early arrival for hold. The table gives the worst slack
-of each group of ports and the largest difference at any one port of the
-group, in ps. It was made for these notes by ``make model-check`` on run R16's
-final database and the views made from it.
+same SDC. Setup is compared at SS and TT and hold at FF. The block's port
+delays count from its reference register, while the small top's count from
+the clock edge at its port, so the model's slack is moved by that register's
+late arrival for setup and early arrival for hold. The check fails, and names
+the worst port of each group, when the model's slack at a functional or ring
+port exceeds the block's by more than 0.1 ps (rounding) or falls below it by
+more than 10 ps. A port timed on one side only, or a group with no timed port,
+also fails. ``make views`` ends with this check, so ``make signoff`` fails on
+an optimistic model.
 
-============ === ========== =========== ============ ========= ========== ============
-Interface    Dir Setup flat Setup model Largest diff Hold flat Hold model Largest diff
-============ === ========== =========== ============ ========= ========== ============
-intake       in  464.4      488.2       23.9         25.9      36.1       12.6
-intake       out 577.9      586.6       8.8          44.8      54.0       9.1
-completions  in  154.9      186.6       32.5         25.0      37.1       13.7
-completions  out 384.0      393.2       9.2          57.2      63.6       6.4
-re-injection in  10.5       51.7        41.2         37.8      52.7       14.9
-re-injection out 460.0      466.1       8.1          45.2      54.3       12.1
-ring         in  5285.0     5323.6      38.6         11.6      14.4       4.1
-ring         out 5795.0     5798.1      4.0          52.8      56.4       4.6
-scan         in  778.6      942.6       285.4        none      none       0.0
-scan         out none       none        0.0          none      none       0.0
-resets       in  1122.6     1205.5      82.9         none      none       0.0
-test         in  static     static      static       static    static     static
-============ === ========== =========== ============ ========= ========== ============
+The table gives the worst slack of each group of ports, flat and model, and
+the range of the model's slack minus the block's over the group's ports, in
+ps. A negative difference is pessimistic. It was made by ``make
+views-database`` on run R17's final database, release 1.0, whose closing
+``make model-check`` printed it. Paths that cross a macro rest on the
+macros' typical-only Liberty with a 10% derate, so their figures are
+estimates.
 
-The model is optimistic at every timed port, and the differences have three
-causes.
+============ === ======== ====== ============= ======== ====== ============= ======= ====== ============ ============
+Interface    Dir Setup SS Model  Model - flat  Setup TT Model  Model - flat  Hold FF Model  Model - flat Verdict
+============ === ======== ====== ============= ======== ====== ============= ======= ====== ============ ============
+intake       in  464.4    462.4  -2.0 to -2.0  533.6    531.6  -2.0 to -2.0  25.9    23.9   -2.0 to -2.0 pass
+intake       out 577.9    575.3  -2.5 to -2.5  630.3    627.9  -2.4 to -2.4  44.8    43.4   -1.4 to -1.4 pass
+completions  in  154.9    152.9  -2.0 to -2.0  265.6    263.6  -2.0 to -2.0  25.0    23.0   -2.0 to -2.0 pass
+completions  out 384.0    381.5  -2.6 to -2.6  436.8    434.4  -2.4 to -2.4  57.2    55.7   -1.6 to -1.6 pass
+re-injection in  10.5     8.5    -2.0 to -2.0  198.0    196.0  -2.0 to -2.0  37.8    35.8   -2.0 to -2.0 pass
+re-injection out 460.0    457.6  -2.5 to -2.4  528.2    526.0  -2.4 to -2.3  45.2    43.7   -1.4 to -1.3 pass
+ring         in  5285.0   5283.0 -2.0 to -2.0  5493.5   5491.5 -2.0 to -2.0  11.6    9.6    -2.0 to -2.0 pass
+ring         out 5795.0   5792.7 -2.3 to -2.2  5848.4   5846.2 -2.2 to -2.2  52.8    51.1   -1.7 to -1.7 pass
+scan         in  778.6    942.6  92.4 to 285.4 897.5    1030.6 68.3 to 235.6 none    none   untimed      not modelled
+scan         out none     none   untimed       none     none   untimed       none    none   untimed      not modelled
+resets       in  1122.6   1205.5 81.0 to 82.9  1140.7   1201.8 59.7 to 61.1  none    none   untimed      not modelled
+test         in  static   static static        static   static static        static  static static       static
+============ === ======== ====== ============= ======== ====== ============= ======= ====== ============ ============
 
-* ``write_timing_model`` ignores derates, so the model's setup and hold
-  constraints hold the nominal input path and capture clock latency. For setup
-  the block adds 5% to the path and takes 5% off the latency, and for hold the
-  reverse. The inputs therefore differ most, by up to 41 ps of setup at SS
-  (the re-injection input ``rel_ready``, whose path runs to the output
-  register's load enable, and 39 ps on the ring inputs) and up to 15 ps of
-  hold at FF (``rel_ready``).
-* The model is written with an ideal edge at each clock port, while the
-  block's clock ports are driven by the neighbor's BUFx2, so the first stage
-  behind the port is timed faster in the model. The outputs differ by at most
-  10 ps of setup at SS and 13 ps of hold at FF (``rel_data``), and the ring
-  outputs by at most 5 ps.
-* The resets and the scan inputs are bounded by ``set_max_delay
-  -ignore_clock_latency``. The model's setup arc has the capture register's
-  clock latency already taken off, so under the same bound it is optimistic
-  by about that latency. That is 83 ps for the resets, close to the ring
-  clock's mean arrival at SS, and up to 285 ps for the scan inputs.
+Every input is 2.0 ps pessimistic. The outputs are 1.3 to 2.6 ps pessimistic,
+because the top's own 5% derate also scales the correction of an output's
+delay. Before the correction, the same check on the raw models failed at every
+functional and ring group, with the model optimistic by up to 41.2 ps of
+setup at SS (``rel_ready``) and 14.9 ps of hold at FF (``rel_ready``).
 
-Until the models carry derates, the top must keep in hand 42 ps of setup
-slack at SS and 15 ps of hold slack at FF on the paths into the block, and
-10 ps of setup and 13 ps of hold slack on the paths out of it, or time those
-ports flat. The bounds on the resets must be taken from the block's own
-sign-off, not from the model. The scan inputs are held still in func, so
-their row shows only how the func SDC times them.
+The resets and the scan inputs are not modelled and are left as written. They
+are bounded by ``set_max_delay -ignore_clock_latency``, and the model's setup
+arc has the capture register's clock latency already taken off, so under the
+same bound it is optimistic by about that latency. That is 83 ps for the
+resets, close to the ring clock's mean arrival at SS, and up to 285 ps for the
+scan inputs. The bounds on the resets must be taken from the block's own
+sign-off, not from the model. The scan inputs are held still in func and
+``scan_out`` is held low, so their rows show only how the func SDC times them.
 
 Resets
 ------

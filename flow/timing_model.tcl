@@ -54,4 +54,5 @@ file delete $copy
 # the loads set by the SDC reach the reduced net models only when the parasitics are read again
 read_spef $views_dir/daugava_wqs.spef
 
-write_timing_model -library_name daugava_wqs_$corner -cell_name daugava_wqs $views_dir/daugava_wqs_$corner.lib
+# the raw model has no OCV, and scripts/model_derate.py adds the derate's share to it for the views
+write_timing_model -library_name daugava_wqs_$corner -cell_name daugava_wqs $::env(MODEL_DIR)/daugava_wqs_$corner.lib

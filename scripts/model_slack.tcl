@@ -10,7 +10,7 @@ if {$side eq "flat"} {
 } else {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $views_dir/daugava_wqs.lef
-  read_liberty $views_dir/daugava_wqs_$corner.lib
+  read_liberty $::env(MODEL_DIR)/daugava_wqs_$corner.lib
 
   # a top with the block's ports, each wired straight to one instance of the model
   set widths {}
