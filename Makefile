@@ -118,11 +118,11 @@ VIEWS_DIR := $(abspath $(BUILD)/views)
 CHECK_DIR := $(abspath $(BUILD)/checks)
 PYTHON_EXE ?= python3
 BACKEND := flow/corners.tcl flow/settings.tcl flow/timing.tcl constraints/func.sdc
-CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP),flow/cts.tcl $(BACKEND))
+CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP),flow/cts.tcl flow/cts_repair.tcl $(BACKEND))
 BALANCE_STAMP := $(call stamp,balance,$(CTS_STAMP),flow/clock_balance.tcl flow/latency.tcl $(BACKEND))
 GRT_STAMP := $(call stamp,grt,$(BALANCE_STAMP),flow/grt.tcl $(BACKEND))
 ROUTE_STAMP := $(call stamp,route,$(GRT_STAMP),flow/route.tcl $(BACKEND))
-ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP),flow/eco.sh flow/eco.tcl flow/eco_swap.py flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl $(BACKEND))
+ECO_STAMP := $(call stamp,eco,$(ROUTE_STAMP),flow/eco.sh flow/eco.tcl flow/eco_swap.py flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl $(BACKEND) constraints/capture.sdc constraints/shift.sdc)
 FINISH_STAMP := $(call stamp,finish,$(ECO_STAMP),flow/finish.tcl flow/stream.py $(BACKEND))
 VIEWS_STAMP := $(call stamp,views,$(FINISH_STAMP),flow/views.tcl flow/timing_model.tcl scripts/model_slack.tcl scripts/model_derate.py scripts/model_table.py $(BACKEND) constraints/capture.sdc constraints/shift.sdc)
 export FINAL_DIR VIEWS_DIR PYTHON_EXE
@@ -142,6 +142,11 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	cd $(FLOW_DIR) && STAGE_IN=3_place.odb $(OPENROAD) -threads $(PLACE_THREADS) $(CURDIR)/flow/cts.tcl \
 	  > $(FLOW_DIR)/4_cts.log 2>&1 || (tail -20 $(FLOW_DIR)/4_cts.log; exit 1)
 	grep "^cts:" $(FLOW_DIR)/4_cts.log
+	cd $(FLOW_DIR) && CORNERS=slow STAGE_IN=4_cts_tree.odb STAGE_OUT=4_cts_setup.odb $(OPENROAD) -threads $(PLACE_THREADS) \
+	  $(CURDIR)/flow/cts_repair.tcl > $(FLOW_DIR)/4_cts_setup.log 2>&1 || (tail -20 $(FLOW_DIR)/4_cts_setup.log; exit 1)
+	cd $(FLOW_DIR) && CORNERS=fast STAGE_IN=4_cts_setup.odb STAGE_OUT=4_cts.odb $(OPENROAD) -threads $(PLACE_THREADS) \
+	  $(CURDIR)/flow/cts_repair.tcl > $(FLOW_DIR)/4_cts_hold.log 2>&1 || (tail -20 $(FLOW_DIR)/4_cts_hold.log; exit 1)
+	cat $(FLOW_DIR)/4_cts_wns.rpt
 	touch $@
 
 # clock balancing in rounds, each in a session of its own on a full global route. one round is the flow's
@@ -159,9 +164,12 @@ $(BALANCE_STAMP): $(CTS_STAMP)
 
 $(GRT_STAMP): $(BALANCE_STAMP)
 	rm -f $(STAMP_DIR)/grt.*
-	cd $(FLOW_DIR) && STAGE_IN=4_balance.odb $(OPENROAD) -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl \
-	  > $(FLOW_DIR)/5_1_grt.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt.log; exit 1)
-	cat $(FLOW_DIR)/5_1_grt_wns.rpt
+	cd $(FLOW_DIR) && CORNERS=fast STEP=hold STAGE_IN=4_balance.odb STAGE_OUT=5_1_grt_hold.odb $(OPENROAD) \
+	  -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl > $(FLOW_DIR)/5_1_grt_hold.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt_hold.log; exit 1)
+	cd $(FLOW_DIR) && CORNERS=slow STEP=setup STAGE_IN=5_1_grt_hold.odb STAGE_OUT=5_1_grt.odb $(OPENROAD) \
+	  -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl > $(FLOW_DIR)/5_1_grt_setup.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt_setup.log; exit 1)
+	head -1 $(FLOW_DIR)/5_1_grt_hold.rpt
+	cat $(FLOW_DIR)/5_1_grt_before.rpt $(FLOW_DIR)/5_1_grt_wns.rpt
 	touch $@
 
 # detailed routing is the longest stage and runs alone, so it takes more threads than the others

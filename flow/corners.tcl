@@ -1,8 +1,11 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 
-# hold is repaired at the fast corner and setup at the slow one in the same session, so both are loaded
-# here unless a session asks for one corner (the timing views)
+# once the tree is built, a session that repairs or reports timing loads one corner, the slow one for setup and
+# the fast one for hold. the port budgets then count from the register nearest the clock's mean arrival, and
+# with both corners loaded that is another register than sign-off finds at either corner (run R15: 28 ps on
+# the input budgets). placement counts them from the ideal edge, and the tree, the balancing, routing and
+# finishing read clock latencies alone, so those load both
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {

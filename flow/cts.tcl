@@ -444,29 +444,4 @@ foreach pass {1 2} {
 }
 puts [format "cts: root flops at %.1f ps" [slow_latency $root_pin]]
 
-# port budgets follow the tree from here on
-source $::env(FLOW_DIR)/timing.tcl
-estimate_parasitics -placement
-
-# repair at both corners
-# setup in a bounded number of passes, because the counter's record paths (run R3) are too deep to finish in
-# an open-ended repair, then hold with the delay cells freed
-set report_dir $::env(STAGE_DIR)
-report_check_types -max_slew -max_capacitance -violators > $report_dir/4_cts_drv.rpt
-repair_design
-repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 10 -skip_last_gasp -max_utilization 65
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 65
-set_dont_use {HB*xp67_ASAP7_75t_L}
-detailed_placement
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-report_clock_skew > $report_dir/4_cts_skew.rpt
-report_worst_slack -max > $report_dir/4_cts_wns.rpt
-report_worst_slack -min >> $report_dir/4_cts_wns.rpt
-report_tns >> $report_dir/4_cts_wns.rpt
-report_design_area
-
-write_db $::env(STAGE_DIR)/4_cts.odb
+write_db $::env(STAGE_DIR)/4_cts_tree.odb

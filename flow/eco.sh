@@ -12,35 +12,93 @@ session() {
   return $status
 }
 
-# extraction and slack of the routed database
-REPORT_NAME=5_3_eco_before session eco_report.tcl 5_route.odb 5_3_eco_before.log
+# slack of the routed database, setup at SS and hold at FF, one corner a session as sign-off times them
+report_modes() {
+  local input=$1 prefix=$2
+  CORNERS=slow REPORT_NAME=${prefix}_func_slow session eco_report.tcl "$input" ${prefix}_func_slow.log
+  local pids=() status=0
+  for run in func:fast capture:slow capture:fast shift:slow shift:fast; do
+    if [ "$prefix" = 5_3_eco_before ] && [ "${run%:*}" != func ]; then
+      continue
+    fi
+    local mode=${run%:*} corner=${run#*:}
+    SDC_FILE=$FLOW_DIR/../constraints/$mode.sdc CORNERS=$corner SPEF=${prefix}_func_slow.spef \
+      REPORT_NAME=${prefix}_${mode}_$corner THREADS=2 session eco_report.tcl "$input" ${prefix}_${mode}_$corner.log &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+  done
+  return $status
+}
+
+# worst hold of a mode at FF from its report line
+hold_slack() {
+  local line
+  line=$(grep "^eco: .* fast hold worst" "$1") || { echo "eco: no hold line in $1" >&2; return 1; }
+  line=$(echo "$line" | sed -n 's/.* worst \(-\?[0-9.]*\) ps.*/\1/p')
+  [ -n "$line" ] || { echo "eco: unparsed hold line in $1" >&2; return 1; }
+  echo "$line"
+}
+
+report_modes 5_route.odb 5_3_eco_before
 
 # setup by threshold swaps, kept wires
 # the session loads the slow corner alone, as sign-off's setup check does. the port budgets count from the
 # register nearest the clock's mean arrival, and with both corners loaded the SDC chose another register than
 # sign-off did: on run R15 the flow read +6.4 ps of setup where sign-off read -21.4 ps on rel_ready, 28 ps apart
-CORNERS=slow session eco.tcl 5_route.odb 5_3_eco_swaps.log
+CORNERS=slow SPEF=5_3_eco_before_func_slow.spef session eco.tcl 5_route.odb 5_3_eco_swaps.log
 
-# hold, slew and capacitance, new cells legalized and their nets unwired
-session eco_repair.tcl 5_3_eco_swapped.odb 5_3_eco_repair.log
+# hold, slew and capacitance at FF under func, new cells legalized and their nets unwired
+CORNERS=fast SPEF=5_3_eco_before_func_slow.spef STAGE_OUT=5_3_eco_placed.odb \
+  session eco_repair.tcl 5_3_eco_swapped.odb 5_3_eco_repair.log
 
 # detailed route
 # a pin without an access point stops the router (DRT-1231), also on nets that the edits never touched. the
 # wires of those pins' nets are dropped too and the route is run again
-rm -f 5_3_eco_reroute.txt
-for attempt in 1 2 3; do
-  if session eco_route.tcl 5_3_eco_placed.odb 5_3_eco_route_$attempt.log; then
-    break
-  fi
-  pins=$(grep -o "DRT-1231\] Pin [^ ]*" 5_3_eco_route_$attempt.log | awk '{print $3}' | sort -u || true)
-  if [ -z "$pins" ] || [ $attempt -eq 3 ]; then
-    exit 1
-  fi
-  echo "eco: $(echo "$pins" | wc -l) pins without access on attempt $attempt"
-  echo "$pins" >> 5_3_eco_reroute.txt
-done
+route() {
+  local input=$1 name=$2
+  rm -f 5_3_eco_reroute.txt
+  for attempt in 1 2 3; do
+    if session eco_route.tcl "$input" ${name}_$attempt.log; then
+      return 0
+    fi
+    pins=$(grep -o "DRT-1231\] Pin [^ ]*" ${name}_$attempt.log | awk '{print $3}' | sort -u || true)
+    if [ -z "$pins" ] || [ $attempt -eq 3 ]; then
+      return 1
+    fi
+    echo "eco: $(echo "$pins" | wc -l) pins without access on attempt $attempt"
+    echo "$pins" >> 5_3_eco_reroute.txt
+  done
+}
+route 5_3_eco_placed.odb 5_3_eco_route
 
-# extraction and slack after the edits, in func and in shift
-REPORT_NAME=5_3_eco_after session eco_report.tcl 5_3_eco.odb 5_3_eco_after.log
-SDC_FILE=$FLOW_DIR/../constraints/shift.sdc SPEF=5_3_eco_after.spef REPORT_NAME=5_3_eco_after_shift \
-  session eco_report.tcl 5_3_eco.odb 5_3_eco_after_shift.log
+# slack after the edits in every mode
+report_modes 5_3_eco.odb 5_3_eco_after
+
+# another round of repair on the routed database, under one mode's constraints at one corner
+repair_round() {
+  local mode=$1 corner=$2
+  CORNERS=$corner SDC_FILE=$FLOW_DIR/../constraints/$mode.sdc SPEF=5_3_eco_after_func_slow.spef \
+    STAGE_OUT=5_3_eco_placed_${mode}_$corner.odb session eco_repair.tcl 5_3_eco.odb 5_3_eco_repair_${mode}_$corner.log
+  route 5_3_eco_placed_${mode}_$corner.odb 5_3_eco_route_${mode}_$corner
+  report_modes 5_3_eco.odb 5_3_eco_after
+}
+
+# slew and capacitance at SS, which the hold buffers placed at FF can push over their limits
+line=$(grep "^eco: 5_3_eco_after_func_slow .* slew and capacitance violations" 5_3_eco_after_func_slow.log)
+violations=${line##* }
+[[ $violations =~ ^[0-9]+$ ]] || { echo "eco: unparsed line: $line"; exit 1; }
+if [ "$violations" -gt 0 ]; then
+  echo "eco: $violations slew and capacitance violations at SS, repaired at SS"
+  repair_round func slow
+fi
+
+# a hold miss that only a test mode shows is repaired under that mode's constraints
+for mode in shift capture; do
+  slack=$(hold_slack 5_3_eco_after_${mode}_fast.rpt)
+  if awk -v slack="$slack" 'BEGIN { exit !(slack < 0) }'; then
+    echo "eco: $mode hold at FF is $slack ps, repaired under $mode"
+    repair_round $mode fast
+  fi
+done

@@ -2,14 +2,14 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(STAGE_IN)
 source $::env(FLOW_DIR)/settings.tcl
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/timing.tcl
 set report_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# parasitics extracted by the report of the routed database
-foreach corner $corners {
-  read_spef -corner $corner $report_dir/5_3_eco_before.spef
-}
+# parasitics extracted by the report of the routed database, read before the constraints so that the port
+# budgets count from the register that sign-off finds, and again for the loads that the constraints set
+read_spef $::env(SPEF)
+source $::env(FLOW_DIR)/timing.tcl
+read_spef $::env(SPEF)
 
 # cells before the edits, by footprint: the three threshold flavours of a cell share one layout but for the
 # implant, so a swap between them moves no pin and needs no new wires

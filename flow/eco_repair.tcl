@@ -2,14 +2,24 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(STAGE_IN)
 source $::env(FLOW_DIR)/settings.tcl
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/timing.tcl
 set report_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# the threshold swaps moved no wire, so the routed database's extraction still holds
-foreach corner $corners {
-  read_spef -corner $corner $report_dir/5_3_eco_before.spef
+# one corner a session, hold at FF and slew and capacitance at SS
+if {$corners ni {slow fast}} {
+  error "eco_repair: one corner, slow or fast, not '$corners'"
 }
+
+# the threshold swaps moved no wire, so the routed database's extraction still holds. it is read before the
+# constraints, so that the port budgets count from the register that sign-off finds, and again for the loads
+# that the constraints set. a repair under a test mode reads that mode's constraints as sign-off reads them
+read_spef $::env(SPEF)
+if {[file tail $::env(SDC_FILE)] eq "func.sdc"} {
+  source $::env(FLOW_DIR)/timing.tcl
+} else {
+  read_sdc $::env(SDC_FILE)
+}
+read_spef $::env(SPEF)
 
 # cells and connections before the edits
 proc footprint {master} {
@@ -42,11 +52,12 @@ global_route -start_incremental
 # slew and capacitance, with a little margin against the estimate of the new nets
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 
-# hold at both corners, 5 ps beyond the 8 ps of hold uncertainty in the constraints. the delay cells are
-# allowed here alone
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_utilization 70
-set_dont_use {HB*xp67_ASAP7_75t_L}
+# hold with 5 ps beyond the 8 ps of hold uncertainty in the constraints. the delay cells are allowed here alone
+if {$corners eq "fast"} {
+  unset_dont_use {HB*xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 5 -max_utilization 70
+  set_dont_use {HB*xp67_ASAP7_75t_L}
+}
 
 # legalize only new, resized and moved cells
 set locked {}
@@ -135,4 +146,4 @@ report_check_types -max_slew -max_capacitance -violators
 report_design_area
 
 global_connect
-write_db $report_dir/5_3_eco_placed.odb
+write_db $report_dir/$::env(STAGE_OUT)

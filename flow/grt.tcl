@@ -4,6 +4,10 @@ source $::env(FLOW_DIR)/settings.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set report_dir $::env(STAGE_DIR)
+set step $::env(STEP)
+if {![dict exists {hold fast setup slow} $step] || $corners ne [dict get {hold fast setup slow} $step]} {
+  error "grt: step '$step' with corners '$corners'"
+}
 set_placement_padding -global -left 1 -right 1
 
 # global route
@@ -13,42 +17,65 @@ set_placement_padding -global -left 1 -right 1
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
-global_route -guide_file $report_dir/5_1_route.guide \
-  -congestion_report_file $report_dir/5_1_congestion.rpt \
+global_route -congestion_report_file $report_dir/5_1_congestion_$step.rpt \
   -congestion_iterations 50 -verbose
 
-# repair on global-route parasitics: slew and capacitance, then hold. setup is left to the routed
-# database's ECO stage: on the preview of run R4, a setup repair here had not ended its first pass after
-# ten minutes, because each move is routed again at once
+# the constraints are read again on the global routes, because the port budgets count from the register
+# nearest the mean clock arrival at the time they are read
 estimate_parasitics -global_routing
-report_worst_slack -max > $report_dir/5_1_grt_before.rpt
-report_tns >> $report_dir/5_1_grt_before.rpt
-global_route -start_incremental
-# slew and capacitance get margin here, because a miss after detailed routing costs an ECO route. run R4 left
-# 19 pins over the 0.32 ns slew limit and one over its capacitance limit after a repair without margin
-repair_design -slew_margin 20 -cap_margin 15
-# hold keeps 5 ps of margin and the ECO stage repairs what routing takes away. at 25 ps of margin (run R6)
-# 8,016 endpoints, nearly every chain step, fell under it, and the repair had not ended its first pass after
-# 47 minutes
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 65
-set_dont_use {HB*xp67_ASAP7_75t_L}
-detailed_placement
-global_route -end_incremental -guide_file $report_dir/5_1_route.guide \
-  -congestion_report_file $report_dir/5_1_congestion.rpt
-check_placement
-global_connect
-
+source $::env(FLOW_DIR)/timing.tcl
 estimate_parasitics -global_routing
-report_worst_slack -max > $report_dir/5_1_grt_wns.rpt
-report_worst_slack -min >> $report_dir/5_1_grt_wns.rpt
-report_tns >> $report_dir/5_1_grt_wns.rpt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {fanout cap slew} -digits 1 -corner slow > $report_dir/5_1_grt_paths.rpt
-report_design_area
 
-# antennas on the global routes
-check_antennas -report_file $report_dir/5_1_antenna.rpt
-repair_antennas -iterations 3 -ratio_margin 10
-global_connect
-write_db $report_dir/5_1_grt.odb
+# the stage runs in two sessions of one corner each. hold is repaired at FF first, then slew and capacitance at
+# SS, so that the slew of the nets that the hold buffers load is judged at the slow corner (run R18 left 29
+# pins over the limit at SS with the order reversed). the route is global in each, because the guides carry no
+# parasitics (GRT-0008)
+switch $step {
+  hold {
+    # hold keeps 5 ps of margin and the ECO stage repairs what routing takes away. at 25 ps of margin (run
+    # R6) 8,016 endpoints, nearly every chain step, fell under it, and the repair had not ended its first pass
+    # after 47 minutes
+    global_route -start_incremental
+    unset_dont_use {HB*xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 65
+    set_dont_use {HB*xp67_ASAP7_75t_L}
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_$step.rpt
+    check_placement
+
+    estimate_parasitics -global_routing
+    report_worst_slack -min > $report_dir/5_1_grt_hold.rpt
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end \
+      >> $report_dir/5_1_grt_hold.rpt
+  }
+  setup {
+    report_worst_slack -max > $report_dir/5_1_grt_before.rpt
+    report_tns >> $report_dir/5_1_grt_before.rpt
+
+    # slew and capacitance get margin here, because a miss after detailed routing costs an ECO route. run R4
+    # left 19 pins over the 0.32 ns slew limit and one over its capacitance limit after a repair without margin.
+    # setup is left to the routed database's ECO stage: on the preview of run R4, a setup repair here had not
+    # ended its first pass after ten minutes, because each move is routed again at once
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 15
+    detailed_placement
+    global_route -end_incremental -guide_file $report_dir/5_1_route.guide \
+      -congestion_report_file $report_dir/5_1_congestion_$step.rpt
+    check_placement
+    global_connect
+
+    estimate_parasitics -global_routing
+    report_worst_slack -max > $report_dir/5_1_grt_wns.rpt
+    report_tns >> $report_dir/5_1_grt_wns.rpt
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 1 > $report_dir/5_1_grt_paths.rpt
+    report_check_types -max_slew -max_capacitance -violators >> $report_dir/5_1_grt_paths.rpt
+    report_design_area
+
+    # antennas on the global routes
+    check_antennas -report_file $report_dir/5_1_antenna.rpt
+    repair_antennas -iterations 3 -ratio_margin 10
+    global_connect
+  }
+}
+write_db $report_dir/$::env(STAGE_OUT)
