@@ -164,12 +164,14 @@ $(BALANCE_STAMP): $(CTS_STAMP)
 
 $(GRT_STAMP): $(BALANCE_STAMP)
 	rm -f $(STAMP_DIR)/grt.*
-	cd $(FLOW_DIR) && CORNERS=fast STEP=hold STAGE_IN=4_balance.odb STAGE_OUT=5_1_grt_hold.odb $(OPENROAD) \
-	  -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl > $(FLOW_DIR)/5_1_grt_hold.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt_hold.log; exit 1)
-	cd $(FLOW_DIR) && CORNERS=slow STEP=setup STAGE_IN=5_1_grt_hold.odb STAGE_OUT=5_1_grt.odb $(OPENROAD) \
+	cd $(FLOW_DIR) && CORNERS=slow STEP=setup STAGE_IN=4_balance.odb STAGE_OUT=5_1_grt_setup.odb $(OPENROAD) \
 	  -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl > $(FLOW_DIR)/5_1_grt_setup.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt_setup.log; exit 1)
-	head -1 $(FLOW_DIR)/5_1_grt_hold.rpt
+	cd $(FLOW_DIR) && CORNERS=fast STEP=hold STAGE_IN=5_1_grt_setup.odb STAGE_OUT=5_1_grt.odb $(OPENROAD) \
+	  -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl > $(FLOW_DIR)/5_1_grt_hold.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt_hold.log; exit 1)
+	cd $(FLOW_DIR) && CORNERS=slow STEP=report STAGE_IN=5_1_grt.odb $(OPENROAD) \
+	  -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl > $(FLOW_DIR)/5_1_grt_report.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt_report.log; exit 1)
 	cat $(FLOW_DIR)/5_1_grt_before.rpt $(FLOW_DIR)/5_1_grt_wns.rpt
+	head -1 $(FLOW_DIR)/5_1_grt_hold.rpt
 	touch $@
 
 # detailed routing is the longest stage and runs alone, so it takes more threads than the others

@@ -2,13 +2,9 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(STAGE_IN)
 source $::env(FLOW_DIR)/settings.tcl
 set ::clock_tree_built 1
-set report_dir $::env(STAGE_DIR)
-
-# the constraints are read on the placement estimate, because the port budgets count from the register
-# nearest the mean clock arrival at the time they are read
-estimate_parasitics -placement
 source $::env(FLOW_DIR)/timing.tcl
 estimate_parasitics -placement
+set report_dir $::env(STAGE_DIR)
 
 # repair in one corner a session
 # the port budgets count from the register nearest the clock's mean arrival, and with both corners loaded the

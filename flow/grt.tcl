@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set report_dir $::env(STAGE_DIR)
 set step $::env(STEP)
-if {![dict exists {hold fast setup slow} $step] || $corners ne [dict get {hold fast setup slow} $step]} {
+if {![dict exists {setup slow hold fast report slow} $step] || $corners ne [dict get {setup slow hold fast report slow} $step]} {
   error "grt: step '$step' with corners '$corners'"
 }
 set_placement_padding -global -left 1 -right 1
@@ -19,35 +19,15 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $report_dir/5_1_congestion_$step.rpt \
   -congestion_iterations 50 -verbose
-
-# the constraints are read again on the global routes, because the port budgets count from the register
-# nearest the mean clock arrival at the time they are read
-estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/timing.tcl
 estimate_parasitics -global_routing
 
-# the stage runs in two sessions of one corner each. hold is repaired at FF first, then slew and capacitance at
-# SS, so that the slew of the nets that the hold buffers load is judged at the slow corner (run R18 left 29
-# pins over the limit at SS with the order reversed). the route is global in each, because the guides carry no
-# parasitics (GRT-0008)
+# the stage runs in three sessions of one corner each: slew and capacitance at SS, hold at FF, and the setup
+# report at SS. the route is global in each, because the guides carry no parasitics (GRT-0008).
+# the constraints are read before the route, so that the port budgets count from a register chosen on the
+# wire estimate. read again on the global routes (runs R19 and R20), they put four hold buffers on rel_ready at
+# FF and left -79 to -102 ps of setup at SS, where on run R18's routed database two buffers left 27 ps of hold.
+# the ECO stage repairs hold on the routed database against the register that sign-off finds
 switch $step {
-  hold {
-    # hold keeps 5 ps of margin and the ECO stage repairs what routing takes away. at 25 ps of margin (run
-    # R6) 8,016 endpoints, nearly every chain step, fell under it, and the repair had not ended its first pass
-    # after 47 minutes
-    global_route -start_incremental
-    unset_dont_use {HB*xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 65
-    set_dont_use {HB*xp67_ASAP7_75t_L}
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_$step.rpt
-    check_placement
-
-    estimate_parasitics -global_routing
-    report_worst_slack -min > $report_dir/5_1_grt_hold.rpt
-    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end \
-      >> $report_dir/5_1_grt_hold.rpt
-  }
   setup {
     report_worst_slack -max > $report_dir/5_1_grt_before.rpt
     report_tns >> $report_dir/5_1_grt_before.rpt
@@ -59,17 +39,28 @@ switch $step {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 15
     detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_$step.rpt
+  }
+  hold {
+    # hold keeps 5 ps of margin and the ECO stage repairs what routing takes away. at 25 ps of margin (run
+    # R6) 8,016 endpoints, nearly every chain step, fell under it, and the repair had not ended its first pass
+    # after 47 minutes. slew at SS is not seen here, and the ECO stage repairs what the hold buffers push over
+    # the limit (29 pins in run R18)
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 15
+    unset_dont_use {HB*xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 65
+    set_dont_use {HB*xp67_ASAP7_75t_L}
+    detailed_placement
     global_route -end_incremental -guide_file $report_dir/5_1_route.guide \
       -congestion_report_file $report_dir/5_1_congestion_$step.rpt
     check_placement
     global_connect
 
     estimate_parasitics -global_routing
-    report_worst_slack -max > $report_dir/5_1_grt_wns.rpt
-    report_tns >> $report_dir/5_1_grt_wns.rpt
-    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
-      -fields {fanout cap slew} -digits 1 > $report_dir/5_1_grt_paths.rpt
-    report_check_types -max_slew -max_capacitance -violators >> $report_dir/5_1_grt_paths.rpt
+    report_worst_slack -min > $report_dir/5_1_grt_hold.rpt
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end \
+      >> $report_dir/5_1_grt_hold.rpt
     report_design_area
 
     # antennas on the global routes
@@ -77,5 +68,14 @@ switch $step {
     repair_antennas -iterations 3 -ratio_margin 10
     global_connect
   }
+  report {
+    report_worst_slack -max > $report_dir/5_1_grt_wns.rpt
+    report_tns >> $report_dir/5_1_grt_wns.rpt
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+      -fields {fanout cap slew} -digits 1 > $report_dir/5_1_grt_paths.rpt
+    report_check_types -max_slew -max_capacitance -violators >> $report_dir/5_1_grt_paths.rpt
+  }
 }
-write_db $report_dir/$::env(STAGE_OUT)
+if {[info exists ::env(STAGE_OUT)]} {
+  write_db $report_dir/$::env(STAGE_OUT)
+}
