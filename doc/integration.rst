@@ -6,14 +6,14 @@ are the same hard block, built from one routed database, and share one set of
 views. The block has no per-copy straps.
 
 The figures of the clocks, the model table and the supply's drop come from
-run R16, the final database of release 1.0 (commit 2791cd8, runs/route-15.rst),
-from which ``make views`` built the views that these notes describe. Run R17,
-``make signoff`` on a clean checkout of the same commit, gave the same
-figures. The pins,
-the straps and the scan chains are the same in R16 as in run R7, whose stages
-up to placement R16 shares by hash, and their tables still name R7. Figures
-that cross a macro rest on the macros' typical-only Liberty and are
-estimates.
+run R21, ``make signoff`` on a clean checkout of commit 0fb44fc
+(runs/route-18.rst), from whose final database ``make views`` built the views
+that these notes describe. That database is not signed off: the sign-off's
+simulation of the final netlist fails on one random start state, as the
+README describes. The pins, the straps and the scan chains are the same in
+R21 as in run R7, whose stages up to placement R21 shares by hash, and their
+tables still name R7. Figures that cross a macro rest on the macros'
+typical-only Liberty and are estimates.
 
 Views
 -----
@@ -111,7 +111,7 @@ Clocks
 
 The core clock tree inside the block must stay within 350 ps of insertion
 delay and 80 ps of skew, the neighbors' budget in the specification. The
-figures below are the output of ``checks/clock_tree.tcl`` in run R16's
+figures below are the output of ``checks/clock_tree.tcl`` in run R21's
 ``make checks``, over 7,839 register and macro clock pins of the final
 database, with extracted parasitics. The macros are hung on the tree ahead of
 the registers on purpose, to give their input hold paths room, and the last
@@ -120,28 +120,28 @@ column gives the mean register arrival less the mean macro arrival.
 ============ ====== ============= =========== ========= =================
 Clock        Corner Earliest (ps) Latest (ps) Skew (ps) Macros early (ps)
 ============ ====== ============= =========== ========= =================
-``core_clk`` SS     231.2         308.0       77        12
-``core_clk`` FF     152.9         222.1       69        11
+``core_clk`` SS     229.7         304.1       74        21
+``core_clk`` FF     150.7         217.5       67        18
 ============ ====== ============= =========== ========= =================
 
 The insertion delay and the skew are within their limits at both corners, and
-the check passes; the skew has 3 ps to spare at SS. At both corners the
-earliest sink is the register ``ret_lowest[5]_reg`` and the latest a register
-of the wakeup unit's E3 stage (``u_wakeup.e3_value[21]_reg``). The macros
-lead the registers' mean by 11 to 12 ps, less than the plan's 40 ps, and
-their input hold is met.
+the check passes; the skew has 6 ps to spare at SS. At both corners the
+earliest sink is a macro, the counter's lane 1 register file
+(``u_counter.u_lane1_sram.u_macro``), and the latest a register of the
+counter or of the wakeup unit's refill. The macros lead the registers' mean
+by 18 to 21 ps, less than the plan's 35 ps, and their input hold is met.
 
 Port budgets count from the mean arrival at the block's registers, so the
 neighbors' registers must be clocked at that mean for the budgets to hold.
-The mean arrivals below were computed on run R16's final database with its
-SPEF and the func SDC, one corner a session, by the same
-``mean_clock_arrival`` that the SDCs use.
+The mean arrivals below were computed on run R21's final database with its
+SPEF and the func SDC, one corner a session with the SPEF read first, by the
+same ``mean_clock_arrival`` that the SDCs use.
 
 ============ ====== =================
 Clock        Corner Mean arrival (ps)
 ============ ====== =================
-``core_clk`` SS     264.9
-``core_clk`` FF     184.8
+``core_clk`` SS     263.1
+``core_clk`` FF     184.0
 ``ring_clk`` SS     82.6
 ``ring_clk`` FF     50.1
 ============ ====== =================
@@ -233,34 +233,34 @@ an optimistic model.
 
 The table gives the worst slack of each group of ports, flat and model, and
 the range of the model's slack minus the block's over the group's ports, in
-ps. A negative difference is pessimistic. It was made by ``make
-views-database`` on run R17's final database, release 1.0, whose closing
-``make model-check`` printed it. Paths that cross a macro rest on the
-macros' typical-only Liberty with a 10% derate, so their figures are
-estimates.
+ps. A negative difference is pessimistic. It was made by ``make views`` in
+run R21, on its final database, whose closing ``make model-check`` printed
+it. Paths that cross a macro rest on the macros' typical-only Liberty with a
+10% derate, so their figures are estimates.
 
 ============ === ======== ====== ============= ======== ====== ============= ======= ====== ============ ============
 Interface    Dir Setup SS Model  Model - flat  Setup TT Model  Model - flat  Hold FF Model  Model - flat Verdict
 ============ === ======== ====== ============= ======== ====== ============= ======= ====== ============ ============
-intake       in  464.4    462.4  -2.0 to -2.0  533.6    531.6  -2.0 to -2.0  25.9    23.9   -2.0 to -2.0 pass
-intake       out 577.9    575.3  -2.5 to -2.5  630.3    627.9  -2.4 to -2.4  44.8    43.4   -1.4 to -1.4 pass
-completions  in  154.9    152.9  -2.0 to -2.0  265.6    263.6  -2.0 to -2.0  25.0    23.0   -2.0 to -2.0 pass
-completions  out 384.0    381.5  -2.6 to -2.6  436.8    434.4  -2.4 to -2.4  57.2    55.7   -1.6 to -1.6 pass
-re-injection in  10.5     8.5    -2.0 to -2.0  198.0    196.0  -2.0 to -2.0  37.8    35.8   -2.0 to -2.0 pass
-re-injection out 460.0    457.6  -2.5 to -2.4  528.2    526.0  -2.4 to -2.3  45.2    43.7   -1.4 to -1.3 pass
-ring         in  5285.0   5283.0 -2.0 to -2.0  5493.5   5491.5 -2.0 to -2.0  11.6    9.6    -2.0 to -2.0 pass
-ring         out 5795.0   5792.7 -2.3 to -2.2  5848.4   5846.2 -2.2 to -2.2  52.8    51.1   -1.7 to -1.7 pass
-scan         in  778.6    942.6  92.4 to 285.4 897.5    1030.6 68.3 to 235.6 none    none   untimed      not modelled
+intake       in  459.3    457.3  -2.0 to -2.0  527.6    525.6  -2.0 to -2.0  18.5    16.5   -2.0 to -2.0 pass
+intake       out 579.9    577.4  -2.5 to -2.5  631.8    629.4  -2.4 to -2.4  43.3    41.8   -1.4 to -1.4 pass
+completions  in  198.7    196.7  -2.0 to -2.0  295.3    293.3  -2.0 to -2.0  12.8    10.8   -2.0 to -2.0 pass
+completions  out 381.3    378.8  -2.6 to -2.6  433.4    431.0  -2.4 to -2.4  59.7    58.2   -1.5 to -1.5 pass
+re-injection in  33.5     31.5   -2.0 to -2.0  213.7    211.7  -2.0 to -2.0  16.1    14.1   -2.0 to -2.0 pass
+re-injection out 456.0    453.6  -2.5 to -2.4  524.7    522.4  -2.4 to -2.3  43.8    42.4   -1.4 to -1.2 pass
+ring         in  5284.2   5282.2 -2.0 to -2.0  5493.1   5491.1 -2.0 to -2.0  12.2    10.2   -2.0 to -2.0 pass
+ring         out 5795.7   5793.4 -2.3 to -2.2  5848.8   5846.6 -2.2 to -2.2  53.1    51.4   -1.7 to -1.7 pass
+scan         in  741.6    942.8  92.4 to 284.3 860.8    1030.8 68.3 to 234.9 none    none   untimed      not modelled
 scan         out none     none   untimed       none     none   untimed       none    none   untimed      not modelled
-resets       in  1122.6   1205.5 81.0 to 82.9  1140.7   1201.8 59.7 to 61.1  none    none   untimed      not modelled
+resets       in  1123.5   1206.2 81.0 to 82.7  1141.3   1202.4 59.7 to 61.1  none    none   untimed      not modelled
 test         in  static   static static        static   static static        static  static static       static
 ============ === ======== ====== ============= ======== ====== ============= ======= ====== ============ ============
 
-Every input is 2.0 ps pessimistic. The outputs are 1.3 to 2.6 ps pessimistic,
+Every input is 2.0 ps pessimistic. The outputs are 1.2 to 2.6 ps pessimistic,
 because the top's own 5% derate also scales the correction of an output's
-delay. Before the correction, the same check on the raw models failed at every
-functional and ring group, with the model optimistic by up to 41.2 ps of
-setup at SS (``rel_ready``) and 14.9 ps of hold at FF (``rel_ready``).
+delay. Before the correction, the same check on the raw models of release
+1.0's database (run R17) failed at every functional and ring group, with the
+model optimistic by up to 41.2 ps of setup at SS (``rel_ready``) and 14.9 ps
+of hold at FF (``rel_ready``).
 
 The resets and the scan inputs are not modelled and are left as written. They
 are bounded by ``set_max_delay -ignore_clock_latency``, and the model's setup
@@ -471,19 +471,19 @@ their stated powers.
 ======================== ========== ================ ================ ======
 Workload                 Power (mW) VDD drop         VSS drop         Run
 ======================== ========== ================ ================ ======
-completion storm         31.3       6.6 mV (1.05%)   5.4 mV (0.86%)   R16
-shift, random patterns   27.3       2.8 mV (0.45%)   3.2 mV (0.52%)   R16
+completion storm         31.3       6.7 mV (1.06%)   5.4 mV (0.86%)   R21
+shift, random patterns   27.3       2.8 mV (0.45%)   3.2 mV (0.52%)   R21
 ======================== ========== ================ ================ ======
 
-The drops are from ``checks/ir_drop.tcl`` in run R16's ``make checks``, at 1.25
+The drops are from ``checks/ir_drop.tcl`` in run R21's ``make checks``, at 1.25
 times each workload's power, which comes from a simulation of the final
 netlist with the fourteen macros at 22 mW. The power column is at 1.0 times.
 Both workloads count the macros at their estimates, although the macros are
-disabled in shift. The block takes at most 6.6 mV (1.05%, VDD in the storm),
-which leaves the top at least 12.3 mV (1.95%) of the limit on each rail.
+disabled in shift. The block takes at most 6.7 mV (1.06%, VDD in the storm),
+which leaves the top at least 12.2 mV (1.94%) of the limit on each rail.
 ``make checks`` writes the maps of both rails to ``build/checks/ir/``.
-Run R16's maps are kept as ``runs/ir_storm_r16.png`` and
-``runs/ir_shift_r16.png`` (R7's beside them), VDD on the left and VSS on the right, on a scale
+Run R21's maps are kept as ``runs/ir_storm_r21.png`` and
+``runs/ir_shift_r21.png`` (R16's and R7's beside them), VDD on the left and VSS on the right, on a scale
 from no drop (blue) to the 3% limit (red). They are
 estimates, since they rest on the stated macro powers.
 

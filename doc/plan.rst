@@ -828,7 +828,9 @@ Clock tree
 The core clock tree must stay within 350 ps of insertion delay and 80 ps of
 skew over every core-clock sink, macros included, to match the neighbors'
 budget at the NIC top. It is designed for 300 ps and 60 ps at SS, so that
-routing keeps some margin. The flow builds the tree itself from the group
+routing keeps some margin. Built and balanced, it gives 304 ps of insertion
+delay and 74 ps of skew at SS on run R21's final database (release 1.0, run
+R17: 308 ps and 77 ps). The flow builds the tree itself from the group
 structure, so that every register is the same number of cells from the
 clock pin. Every clock cell is SLVT.
 
@@ -874,6 +876,33 @@ functional gate. Every group gate passes every edge outside shift and the
 macros are disabled in shift, so a macro may take the tree of any group. The
 lead gives the macros' input hold paths room while the macros stay inside
 the skew limit.
+
+The tree is built by count and location, so its nets differ in length, and
+before balancing the registers spread over 103 ps at SS on the routed
+database (run R9). A balancing stage (``flow/clock_balance.tcl``) follows
+the tree. It routes the database globally, reads every register's clock
+latency at SS on those routes, and sets a window 40 ps deep below the latest
+register. Each subtree whose registers come early takes one pad, a
+``BUFx12_ASAP7_75t_SL`` of about 20 ps, at its input. The pad is placed as
+high in the tree as the subtree's own spread allows, which means where it
+takes neither the subtree's latest register past the window's top nor its
+middle past the window's middle. A macro then takes a pad only where it
+still comes a whole pad or more earlier than the window's middle less its
+35 ps lead, counting the pads that the round placed above it.
+
+The stage runs one round. Each subtree takes at most one pad in a round,
+because several pads on one net made the parent net heavier, and one
+register moved 102 ps for 47 ps of pads (run R14). A second round made the
+spread wider again (run R15), because the pads move the global routes of
+other clock nets by up to 20 ps at a sink.
+
+The pads move the registers' mean later, and the macros take pads only in
+whole steps, so the macros come less far ahead of the registers' mean than
+35 ps. On release 1.0's database (run R17) they came 12 ps ahead at SS and
+11 ps at FF, and on run R21's 21 ps and 18 ps. Their inputs still meet hold
+after hold repair, in the worst case at +5.3 ps at FF and +59.7 ps at SS on
+R21 (R17: +5.3 ps and +61.4 ps), and the hold buffers take 2.16% of the
+cell area (R17: 2.32%).
 
 Power grid
 ----------
@@ -950,7 +979,8 @@ SLVT               at most 25% of cells, LVT unrestricted
 Hold buffers       under 8% of cell area, in func and shift together. The macros have
                    12 x 74 + 2 x 80 = 1,048 address, data and enable inputs besides the write
                    masks, and 50 ps of hold on each would take near 5.6% unaided. The macros
-                   are therefore clocked early and hold delay sits at shared drivers.
+                   are therefore clocked early and hold delay sits at shared drivers. Built,
+                   the macros come 21 ps early and the hold buffers take 2.16% (run R21).
 IR drop            3% of 0.63 V is 18.9 mV per rail at 1.25 times either workload.
 ================== =========================================================================
 

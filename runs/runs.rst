@@ -7,7 +7,9 @@ setup uncertainty. Area is standard-cell area without taps and macros. Runs
 P1 and P2 were made in scratch build folders from the working tree of the
 time, runs R10 to R14 from R9's build folder with uncommitted variants of
 the clock tree (`route-10 <route-10.rst>`_), and R15 from R9's build folder
-with the clock-balancing stage before its commit. Figures that rest on the macros' typical-only Liberty are estimates.
+with the clock-balancing stage before its commit. R18 and R20 were built in
+copies of R17's build folder, which gave them R17's stages up to placement
+by hash, from the working tree of the time (`route-18 <route-18.rst>`_). Figures that rest on the macros' typical-only Liberty are estimates.
 
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 Run   Source                    Stage reached           WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area um2  Record
@@ -52,6 +54,13 @@ R16   b6db23c, clean checkout,  GDS and whole sign-off  -42.0;    -0.56;    +5.0
       2791cd8
 R17   2791cd8, clean checkout   GDS and whole sign-off  -42.0;    -0.56;    +5.0;  0        0     7,547     `route-15 <route-15.rst>`_
                                 (global route; signoff) +4.4      n/a       +4.8
+R18   R17 to placement, then    GDS and whole sign-off  -23.9;    -0.45;    +5.0;  0        0     7,545     `route-18 <route-18.rst>`_
+      working tree of ef5aed2   (global route; signoff) +5.1      n/a       +5.0
+R19   be6fa1f, clean checkout   ECO (stopped)           -101.6    -4.26     -6.7   0        0     n/a       `route-18 <route-18.rst>`_
+R20   R18 to placement, tree    detailed route          -79.5     -1.13     +4.9   0        n/a   n/a       `route-18 <route-18.rst>`_
+      hold off the ports        (stopped)
+R21   0fb44fc, clean checkout   GDS and whole sign-off  -23.9;    -0.45;    +5.0;  0        0     7,544     `route-18 <route-18.rst>`_
+                                (global route; signoff) +8.3      n/a       +1.5
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 
 RTL freeze

@@ -7,17 +7,17 @@ daugava_wqs,bench_pool_walk_cycles,11966
 daugava_wqs,bench_release_level_full,128
 daugava_wqs,bench_stream_wait_cycles,32
 daugava_wqs,bench_wake_latency_cycles,6
-daugava_wqs,cell_area_um2,7547.23
+daugava_wqs,cell_area_um2,7543.5
 daugava_wqs,core_area_um2,29519.3
 daugava_wqs,die_area_um2,31023.5
 daugava_wqs,excepted_endpoints,3988
 daugava_wqs,exceptions,23
-daugava_wqs,hold_slack_ns,0.004818
+daugava_wqs,hold_slack_ns,0.00154
 daugava_wqs,max_delays_ns,3.676
 daugava_wqs,multicycles,7
 daugava_wqs,period_ns,1.176
-daugava_wqs,power_mw,69.4121
-daugava_wqs,setup_slack_ns,0.004417
+daugava_wqs,power_mw,69.4664
+daugava_wqs,setup_slack_ns,0.008267
 daugava_wqs,synth_cells,42727
 daugava_wqs,timed_endpoints,53026
-daugava_wqs,wire_length_um,475720
+daugava_wqs,wire_length_um,482381

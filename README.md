@@ -8,41 +8,45 @@ fourteen SRAM macros, and is one hardened block in ASAP7 at 850 MHz (SS,
 0.63 V, 100 C), built from SystemVerilog to GDS by the project's own Yosys and
 OpenROAD flow.
 
-![Routed layout of run R16, cells coloured by unit, macros outlined](runs/route_16.png)
+![Routed layout of run R21, cells coloured by unit, macros outlined](runs/route_21.png)
 
-Release 1.0 is commit 2791cd8 (tag `v1.0`). On its final database, from run
-R16, `signoff run` gives **SIGNOFF PASS** (27 checks passed, with setup
-slack +4.4 ps and hold slack +4.8 ps over all modes and corners), and every
-project check passes, the core-clock skew at 77 ps against 80 ps among them.
-`make signoff` ended with exit status 0. R16 built its stages up to detailed
-routing from a clean checkout of commit b6db23c, and the rest at commit
-2791cd8, which changes only the ECO stage's script. Run R17 then ran
-`make signoff` on a clean checkout of 2791cd8 in one go, from an empty build
-folder and an empty HOME, in 48 minutes, with exit status 0 and the same
-figures, stage hashes and `runs/signoff.csv` (runs/route-15.rst). The clock tree is balanced by a
-stage of its own between the tree and global routing, which closed the skew
-after the earlier trees had missed it (runs/route-10.rst).
+Release 1.1 is commit 0fb44fc, and it is **not signed off**. On its final
+database, from run R21 (`make signoff` on a clean checkout with an empty
+build folder and an empty HOME, 72 minutes), `signoff run` gives SIGNOFF FAIL
+with 26 checks passed and one failed: its simulation of the final netlist
+fails from one of three random start states, because the group clock gates
+can block the first edge after power-up, a cause in the frozen RTL (see
+What is open). Setup slack is +8.3 ps and hold slack +1.5 ps over all modes
+and corners, and every project check passes, the core-clock skew at 74 ps
+against 80 ps among them. Release 1.1 corrects the hand-off of release 1.0:
+the tester's capture protocol is written down and asserted, the flow times
+each check at the corner that sign-off times it at, and the boundary timing
+models are no longer optimistic (runs/route-18.rst). Release 1.0, commit
+2791cd8, remains the last release with SIGNOFF PASS.
 
-| Target | Limit | Measured on runs R16 and R17 (commit 2791cd8) | Source |
+| Target | Limit | Measured on run R21 (commit 0fb44fc) | Source |
 |---|---|---|---|
-| Setup at SS, all modes | WNS >= 0 | +4.4 ps, met in func, capture and shift | `signoff` slack |
-| Hold at SS and FF, all modes | no violation | +4.8 ps, met in func, capture and shift | `signoff` slack |
+| Setup at SS, all modes | WNS >= 0 | +8.3 ps, met in func, capture and shift | `signoff` slack |
+| Hold at SS and FF, all modes | no violation | +1.5 ps, met in func, capture and shift | `signoff` slack |
 | Slew, capacitance, port buffers | kit limits | met | `signoff` electrical |
 | Clock slew and port-register skew | 60 ps at TT, 125 ps | met | `signoff` clocks |
-| Core clock insertion delay | 350 ps | 308 ps at SS, 222 ps at FF, over all 7,839 sinks | checks/clock_tree.tcl |
-| Core clock skew | 80 ps | 77 ps at SS, 69 ps at FF, macros 12 and 11 ps early | checks/clock_tree.tcl |
+| Core clock insertion delay | 350 ps | 304 ps at SS, 217 ps at FF, over all 7,839 sinks | checks/clock_tree.tcl |
+| Core clock skew | 80 ps | 74 ps at SS, 67 ps at FF, macros 21 and 18 ps early | checks/clock_tree.tcl |
 | Uncontended completion to release | 8 cycles or fewer | 6 cycles | `signoff` bench, bench_wake_latency_cycles |
 | Completions applied per 1,000 cycles, sustained | 1,000 | 1,000 | `signoff` bench |
-| Instances | about 48,000 | 42,727 synthesized cells; 52,198 cells after routing, without fill, taps and macros | `signoff` size, checks/vt_share.tcl |
+| Instances | about 48,000 | 42,727 synthesized cells; 52,080 cells after routing, without fill, taps and macros | `signoff` size, checks/vt_share.tcl |
 | Outline | 53% starting utilization, aspect at most 1.3, die at most 31,024 um2 | core 165.40 x 178.47 um (aspect 1.079), die 169.72 x 182.79 um (31,023 um2) | scripts/check_floorplan.py, `signoff` goals |
 | Utilization, start and end | 53% at the start | 53.2% at the start, 56.6% at the end | checks/utilization.tcl |
-| SLVT share | at most 25% of cells | 4.7% (2,432 of 52,198 cells) | checks/vt_share.tcl |
-| Hold buffers, func and shift | under 8% of cell area | 2.32% (2,406 buffers, 175.4 um2) | checks/hold_buffers.tcl |
-| Static IR drop at 1.25 times either workload | 3% per rail | storm VDD 1.05%, VSS 0.86% (31.3 mW); shift VDD 0.45%, VSS 0.52% (27.3 mW); estimates, macros at their stated powers; maps [storm](runs/ir_storm_r16.png), [shift](runs/ir_shift_r16.png) | checks/ir_drop.tcl, `signoff` ir |
+| SLVT share | at most 25% of cells | 4.7% (2,454 of 52,080 cells) | checks/vt_share.tcl |
+| Hold buffers, func and shift | under 8% of cell area | 2.16% (2,235 buffers, 162.9 um2) | checks/hold_buffers.tcl |
+| Static IR drop at 1.25 times either workload | 3% per rail | drop at 1.25 times the workload's power: storm VDD 1.06%, VSS 0.86%; shift VDD 0.45%, VSS 0.52%. The workloads' power at 1.0 times is 31.3 mW (storm) and 27.3 mW (shift). Estimates, macros at their stated powers; maps [storm](runs/ir_storm_r21.png), [shift](runs/ir_shift_r21.png) | checks/ir_drop.tcl, `signoff` ir |
 | Scan chains | sixteen, equal within 5% | 16 chains of 495 or 496 flops | checks/scan_balance.py |
 | Scan shift through every chain, final netlist | every bit | SCAN PASS | checks/scan_shift.sh |
 | Four-state reset check, RTL and final netlist | no unknown control output | none in 440 cycles | checks/reset_xcheck.sh |
 | Coverage and mutants | the command's thresholds | passed | `signoff` coverage, mutants |
+| Simulation of the final netlist | every test from every start state | fails from one of three random start states (12 of 24 items) | `signoff` gatesim |
+| Capture protocol, RTL and final netlist | protocol asserted, early tester flagged | passed | checks/capture_protocol.sh |
+| Boundary timing models against the flat block | never optimistic, within 10 ps | 1.2 to 2.6 ps pessimistic | `make model-check` |
 | DRC and LVS | no class beyond a stock block's | passed | `signoff` drc, lvs |
 
 The run's figures are recorded in [runs/signoff.csv](runs/signoff.csv), the
@@ -50,14 +54,40 @@ runs in [runs/runs.rst](runs/runs.rst), R5 to R8 in
 [runs/route-5.rst](runs/route-5.rst) and [runs/route-6.rst](runs/route-6.rst),
 the run R9 in [runs/route-9.rst](runs/route-9.rst), the clock-tree attempts
 R10 to R14 in [runs/route-10.rst](runs/route-10.rst), and the balanced tree
-and release runs, R15 to R17, in [runs/route-15.rst](runs/route-15.rst).
+and release runs, R15 to R17, in [runs/route-15.rst](runs/route-15.rst), and
+the corner sessions and release 1.1's run, R18 to R21, in
+[runs/route-18.rst](runs/route-18.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 2791cd8, tagged `v1.0`. `make signoff` on a clean
-checkout of it (run R17) built its database, sign-off run, checks and
-hand-off views in one go, with SIGNOFF PASS and every project check passing. The earlier candidate, commit 4d39e86
-(run R9), gave SIGNOFF PASS too but missed the skew at 103 ps.
+Release 1.1 is commit 0fb44fc, built by run R21 in one go, and is not
+signed off. The previous release, 1.0, is commit 2791cd8 (runs R16 and
+R17), signed off. Against it, release 1.1 changes the flow and the checks,
+not the RTL:
+
+- The capture protocol of the tester is written in the plan, the interface
+  and the integration notes, and `checks/capture_protocol.sh` asserts it at
+  the ports in a capture simulation of the RTL (CI) and of the final netlist
+  (`make checks`). The integration notes list every exception of the three
+  SDCs with its reason and what covers it.
+- After the tree, every flow session that repairs or reports timing loads one
+  corner, SS for setup and FF for hold, and the ECO reads the constraints
+  after the routed parasitics, as sign-off does. Its reports of every mode
+  then agree with sign-off's (runs/route-18.rst).
+- The boundary timing models carry each port's share of the block's OCV and
+  are never optimistic against the flat block. `make views` ends with
+  `make model-check`, which fails on an optimistic port.
+
+| Figure | Release 1.0 (R16, R17) | Release 1.1 (R21) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, final-netlist simulation |
+| Setup slack, sign-off | +4.4 ps | +8.3 ps |
+| Hold slack, sign-off | +4.8 ps | +1.5 ps |
+| Core-clock insertion, SS and FF | 308 and 222 ps | 304 and 217 ps |
+| Core-clock skew, SS and FF | 77 and 69 ps | 74 and 67 ps |
+| Storm IR drop, VDD and VSS | 1.05% and 0.86% | 1.06% and 0.86% |
+| Hold buffers | 2.32% | 2.16% |
+| SLVT share | 4.7% | 4.7% |
 
 | View | File under `build/` | Made by |
 |---|---|---|
@@ -67,7 +97,7 @@ hand-off views in one go, with SIGNOFF PASS and every project check passing. The
 | netlist for LVS at the top, with physical cells | `views/daugava_wqs_lvs.v` | `make views` |
 | SPEF, the extraction that sign-off uses | `views/daugava_wqs.spef` | `make views` |
 | SDC of each mode | `views/func.sdc`, `views/capture.sdc`, `views/shift.sdc` | `make views` |
-| boundary timing model at SS, TT and FF | `views/daugava_wqs_{slow,typical,fast}.lib` | `make views` |
+| boundary timing model, setup at SS and TT, hold at FF | `views/daugava_wqs_{slow,typical,fast}.lib` | `make views` |
 | IR maps of both workloads | `checks/ir/ir_storm.png`, `checks/ir/ir_shift.png` | `make checks` |
 
 `make model-check` times each model in a top of its own against the flat
@@ -76,17 +106,33 @@ clocks, port budgets, resets, the test protocol and the supply.
 
 ## What is open
 
-- Core-clock skew meets its limit by 3 ps (77 ps at SS). The macros lead
-  the registers' mean by 12 ps, where the plan asks for about 40 ps; their
-  input hold is met with the hold buffers at 2.32%.
-- The multicycle paths of the tester pins in capture (constraints/capture.sdc)
-  rest on the tester protocol, and no proof or testbench assertion covers
-  them yet.
-- The ECO stage repairs hold under the func constraints only. On R16 the
-  flow's own shift report read -17.3 ps at FF on port-to-register paths
-  (R7: -10.6 ps), where sign-off found shift hold met; a second ECO round
-  under the shift constraints was written and tried on R7, and was taken
-  out again because sign-off did not need it.
+- Release 1.1 is not signed off. The sign-off's simulation of the final
+  netlist fails every test from its third random start state: `cpl_credit`
+  and `rel_valid` are still high after the third edge of the first core
+  reset. Outside shift the group clock gates are enabled by the OR of two
+  flops without reset (`func_seen_q`, `shift_seen_q` in `rtl/wqs_clocks.sv`).
+  When both start low, every gate blocks the first edge after power-up, so
+  the reset reaches the output flops one edge after the specification's
+  edge f+2. A directed simulation of the RTL shows it. The RTL is frozen for
+  this release, so the miss stands in `signoff/pending`. Release 1.0 has the
+  same RTL, and its netlists drew start states that did not show it.
+- Hold slack is +1.5 ps. The ECO's round at SS for slew takes 3.5 ps of hold
+  at FF after the hold repair, and the ECO does not repair hold again.
+- The ECO's round under a test mode has not run in any run, because no test
+  mode showed a hold miss.
+- The tree's repair and global route count the port budgets from a register
+  chosen on the wire estimate. Read on the estimates, the hold repair at FF
+  cost 80 to 100 ps of setup on `rel_ready` (runs R19 and R20), so only the
+  ECO's sessions, on the routed extraction, read the constraints as sign-off
+  does.
+- Each boundary timing model serves one check: the SS and TT models setup,
+  the FF model hold. A top that times hold at SS or TT, or setup at FF, must
+  use the flat netlist and SPEF.
+- The capture simulation compares the ring outputs of the netlist with the
+  RTL, not `scan_out`, whose chain ends start unknown in that stimulus.
+- Core-clock skew meets its limit by 6 ps (74 ps at SS). The macros lead the
+  registers' mean by 21 ps, where the plan asks for 35 ps; their input hold
+  is met.
 
 Five mutants of the sign-off draw survive on the restructured counter, two of
 the 30 over all modules and three of the 20 in control logic. Four of them
@@ -131,13 +177,13 @@ package `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, then synthesis to global placement, the floorplan check and `signoff run --early` (about 20 minutes on 8 threads) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the capture protocol check on the RTL, then synthesis to global placement, the floorplan check and `signoff run --early` (about 9 minutes on 8 threads) |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching |
 | `make grt` | clock tree, one round of clock balancing on a full global route (`make balance`), and global routing, with the database saved for judging before detailed routing |
-| `make final` | detailed routing (`ROUTE_THREADS`, 14), the ECO stage on the routed database (threshold swaps, then hold and slew buffers with the changed nets routed again), fill, netlist and GDS |
-| `make views` | the hand-off views from the final database (see Release 1.0) |
+| `make final` | detailed routing (`ROUTE_THREADS`, 14), the ECO stage on the routed database (threshold swaps at SS, hold buffers at FF, the changed nets routed again, and a further round at SS for slew or at FF under a test mode when its reports show a miss), fill, netlist and GDS |
+| `make views` | the hand-off views from the final database (see Release 1.1), ending with `make model-check` |
 | `make checks` | the project's own checks on the final database, one PASS or FAIL line each |
-| `make model-check` | the boundary models' port slack against the flat routed block |
+| `make model-check` | the boundary models' port slack against the flat routed block, failing on an optimistic port |
 | `make signoff` | every stage from a clean checkout, the full `signoff` run (recorded in `runs/signoff.csv`), the timing views and the project's own checks |
 | `make picture-routed` | the routed layout picture from the final DEF, cells coloured by unit |
 | `make model` | the Murphi models of the arming protocol (outside CI) |
