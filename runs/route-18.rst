@@ -194,8 +194,14 @@ edge f+2. A directed simulation of the elaborated RTL (Icarus, both
 synchronizer stages and both output flops started high) shows the outputs
 fall after edge 3 with both flops low and after edge 2 with ``func_seen_q``
 high. The cause lies in the RTL, which this release keeps frozen, so it
-stands in ``signoff/pending``. The same RTL is in release 1.0, whose
-netlists drew start states that did not show it. Which start state the
+stands in ``signoff/pending``. With that row, ``signoff run`` on R21's
+database at commit ebe1def (its own output folder, 12 min) reads::
+
+  OPEN  gatesim      12 of 24 items passed, 457 s
+  SIGNOFF OPEN daugava_wqs (not signed off): 27 passed; open: gatesim
+
+The same RTL is in release 1.0, whose netlists drew start states that did
+not show it. Which start state the
 sign-off draws depends on the netlist, so R18's netlist passed and R21's,
 with the ECO's further cells, did not.
 

@@ -114,7 +114,8 @@ clocks, port budgets, resets, the test protocol and the supply.
   When both start low, every gate blocks the first edge after power-up, so
   the reset reaches the output flops one edge after the specification's
   edge f+2. A directed simulation of the RTL shows it. The RTL is frozen for
-  this release, so the miss stands in `signoff/pending`. Release 1.0 has the
+  this release, so the miss stands in `signoff/pending`, with which
+  `signoff run` reads SIGNOFF OPEN (27 passed, gatesim open). Release 1.0 has the
   same RTL, and its netlists drew start states that did not show it.
 - Hold slack is +1.5 ps. The ECO's round at SS for slew takes 3.5 ps of hold
   at FF after the hold repair, and the ECO does not repair hold again.
