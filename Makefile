@@ -10,6 +10,7 @@ TOP := daugava_wqs
 KIT := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF := signoff/$(TOP).toml
+ECO_SIGNOFF := signoff/$(TOP)_gate_enable.toml
 
 SYNTH_DIR := $(abspath $(BUILD)/synth)
 FLOW_DIR := $(abspath $(BUILD)/flow)
@@ -109,8 +110,11 @@ ci-place: check-floorplan
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/3_2_scan_chains.odb
 
 ci:
+	$(MAKE) eco-rtl
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS)
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(PLACE_THREADS) --out $(abspath $(BUILD))/signoff_eco_ci
 	checks/capture_protocol.sh $(abspath $(BUILD))/capture_rtl
+	DESIGN=$(BUILD)/eco/design.json checks/power_up.sh $(abspath $(BUILD))/power_up_eco
 	$(MAKE) ci-place
 
 FINAL_DIR := $(abspath $(BUILD)/final)
@@ -243,7 +247,10 @@ model-check:
 	status=0; python3 scripts/model_table.py $(MODEL_CHECK_DIR) slow typical fast > $(MODEL_CHECK_DIR)/table.rst || status=1; \
 	  cat $(MODEL_CHECK_DIR)/table.rst; exit $$status
 
-# the project's own checks, each one PASS or FAIL line, every one run even after a failure
+# the project's own checks, each one PASS or FAIL line, every one run even after a failure. DESIGN names the
+# RTL of the checks that simulate it
+DESIGN ?= design.json
+export DESIGN
 CHECK = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/func.sdc DATABASE=$(FINAL_DIR)/daugava_wqs.odb \
   openroad -no_init -exit -threads $(THREADS)
 
@@ -261,22 +268,80 @@ checks: $(FINISH_STAMP)
 	(checks/capture_protocol.sh $(CHECK_DIR)/capture && checks/capture_protocol.sh $(CHECK_DIR)/capture $(FINAL_DIR)/daugava_wqs.v) \
 	  > $(CHECK_DIR)/capture_protocol.log 2>&1 || status=1; \
 	checks/reset_xcheck.sh $(CHECK_DIR)/xcheck_rtl > $(CHECK_DIR)/xcheck_rtl.log 2>&1 || status=1; \
+	checks/power_up.sh $(CHECK_DIR)/power_up > $(CHECK_DIR)/power_up.log 2>&1 || status=1; \
 	checks/reset_xcheck.sh $(CHECK_DIR)/xcheck_final $(FINAL_DIR)/daugava_wqs.v > $(CHECK_DIR)/xcheck_final.log 2>&1 || status=1; \
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)\|^SCAN \|^XCHECK \|PASS\|FAIL" $(CHECK_DIR)/*.log | sort -u; \
 	exit $$status
 
-# the whole sign-off from a clean checkout: every stage, the command and the project's checks
-# the project's checks and the timing views are made beside the command, whose figures are recorded in
-# runs/signoff.csv
-signoff: $(FINISH_STAMP)
+# the whole sign-off from a clean checkout: every stage, the ECO, the command on the ECO's database and on
+# the frozen design's, and the project's checks. the checks and the hand-off views are made from the ECO's
+# database beside the command. the two runs of the command follow each other, because both record their
+# figures in runs/signoff.csv
+signoff: $(FINISH_STAMP) $(ECO_LAYOUT_STAMP) $(ECO_SYNTH_STAMP)
 	status=0; \
-	$(MAKE) checks > $(abspath $(BUILD))/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) views > $(abspath $(BUILD))/views.log 2>&1 & views=$$!; \
-	signoff run $(SIGNOFF) -j $(PLACE_THREADS) --record || status=1; \
+	$(MAKE) eco-checks > $(abspath $(BUILD))/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) eco-views > $(abspath $(BUILD))/views.log 2>&1 & views=$$!; \
+	signoff run $(ECO_SIGNOFF) -j $(PLACE_THREADS) --record || status=1; \
 	wait $$checks || status=1; \
 	wait $$views || status=1; \
+	signoff run $(SIGNOFF) -j $(ROUTE_THREADS) --record || status=1; \
 	cat $(abspath $(BUILD))/checks.log; \
 	exit $$status
+
+# functional ECO on the frozen design's routed database. the RTL patch is applied to a copy of the RTL,
+# which the ECO's sign-off reads through build/eco/design.json, and its synthesis is the reference for equivalence
+ECO_DIR := $(abspath $(BUILD)/eco)
+ECO_PATCHES := eco/gate_enable.patch eco/capture_edge_test.patch
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_RTL_STAMP := $(call stamp,eco_rtl,,design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) scripts/eco_design.py)
+ECO_SYNTH_STAMP := $(call stamp,eco_synth,$(LIB_STAMP) $(ECO_RTL_STAMP) $(CLOCK_PERIOD) $(CLOCK_GATE_MIN),flow/synth.tcl)
+ECO_LAYOUT_STAMP := $(call stamp,eco_layout,$(ECO_STAMP) $(FINISH_STAMP),eco/gate_enable.tcl flow/eco_route.tcl flow/finish.tcl flow/stream.py $(BACKEND))
+ECO_OPENROAD = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/func.sdc STAGE_DIR=$(ECO_DIR)/flow openroad -no_init -exit
+
+.PHONY: eco-rtl eco-synth eco-layout eco-checks eco-views
+
+eco-rtl: $(ECO_RTL_STAMP)
+eco-synth: $(ECO_SYNTH_STAMP)
+eco-layout: $(ECO_LAYOUT_STAMP)
+
+# the project's checks and the hand-off views of the ECO's database
+eco-checks: $(ECO_LAYOUT_STAMP) $(ECO_RTL_STAMP)
+	$(MAKE) checks FINAL_DIR=$(ECO_FINAL_DIR) CHECK_DIR=$(ECO_DIR)/checks DESIGN=$(BUILD)/eco/design.json
+
+eco-views: $(ECO_LAYOUT_STAMP)
+	$(MAKE) views-database VIEWS_DATABASE=$(ECO_FINAL_DIR)/daugava_wqs.odb FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views
+
+$(ECO_RTL_STAMP):
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/design.json $(STAMP_DIR)/eco_rtl.*
+	mkdir -p $(ECO_DIR) $(STAMP_DIR)
+	cp -r rtl tb $(ECO_DIR)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(BUILD)/eco > $(ECO_DIR)/design.json
+	touch $@
+
+$(ECO_SYNTH_STAMP): $(LIB_STAMP) $(ECO_RTL_STAMP)
+	rm -f $(STAMP_DIR)/eco_synth.*
+	mkdir -p $(ECO_DIR)/synth
+	STAGE_DIR=$(ECO_DIR)/synth CLOCK_PERIOD=$(CLOCK_PERIOD) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
+	  RTL_FILES="$(subst rtl/,$(BUILD)/eco/rtl/,$(RTL_FILES))" yosys -c flow/synth.tcl > $(ECO_DIR)/synth/synth.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/synth/synth.log; exit 1)
+	grep -m1 "cells$$" $(ECO_DIR)/synth/synth_stat.txt
+	touch $@
+
+# the edit, a detailed route of the nets that it changed, fill and stream
+$(ECO_LAYOUT_STAMP): $(ECO_STAMP) $(FINISH_STAMP)
+	rm -rf $(ECO_DIR)/flow $(ECO_FINAL_DIR) $(STAMP_DIR)/eco_layout.*
+	mkdir -p $(ECO_DIR)/flow
+	cd $(ECO_DIR)/flow && STAGE_IN=$(FLOW_DIR)/5_3_eco.odb STAGE_OUT=eco_placed.odb $(ECO_OPENROAD) -threads $(THREADS) \
+	  $(CURDIR)/eco/gate_enable.tcl > eco_placed.log 2>&1 || (tail -20 eco_placed.log; exit 1)
+	grep "^gate_enable:" $(ECO_DIR)/flow/eco_placed.log
+	cd $(ECO_DIR)/flow && STAGE_IN=eco_placed.odb $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(CURDIR)/flow/eco_route.tcl \
+	  > eco_route.log 2>&1 || (tail -20 eco_route.log; exit 1)
+	grep "^eco:" $(ECO_DIR)/flow/eco_route.log
+	cd $(ECO_DIR)/flow && FINAL_DIR=$(ECO_FINAL_DIR) STAGE_IN=5_3_eco.odb $(ECO_OPENROAD) -threads $(PLACE_THREADS) \
+	  $(CURDIR)/flow/finish.tcl > eco_finish.log 2>&1 || (tail -20 eco_finish.log; exit 1)
+	grep "^stream:" $(ECO_DIR)/flow/eco_finish.log
+	touch $@
 
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model

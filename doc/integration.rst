@@ -280,6 +280,13 @@ for at least three ``ring_clk`` cycles with both clocks running. The
 transport block's credit counter must be reset by the same ``core_rst_n``, so
 that it holds no credit while the block is in reset or clearing.
 
+At power-up ``core_rst_n`` must be low before the first ``core_clk`` edge.
+Outside shift it also opens the group clock gates, whose enable flops have no
+reset, so that the first edge after power-up reaches the reset synchronizers.
+After that edge the enable flops hold the gates open and the pin no longer
+changes their enable. The path from the pin to the gates is bounded by the
+same maximum delay as the pin's other paths.
+
 Edges of the core reset are counted from edge 0, the first ``core_clk`` edge
 at which the first synchronizer stage samples ``core_rst_n`` high. Ring edges
 are counted the same way from ``ring_rst_n``.
@@ -392,7 +399,9 @@ func    ``scan_in*``: 1,176 ps bound, no       reaches only the SI pin of its   
 func    ``ring_clk`` to ``core_clk`` and back: toggle handshakes through two-   ``signoff`` crossings, testbench
         1,176 ps bound, no hold check          flop synchronizers               ring runs
 func    resets: 1,176 ps bound, no hold check  asynchronous, reach only two-    ``signoff`` crossings, testbench
-                                               flop synchronizers               reset runs
+                                               flop synchronizers and, after    reset runs, ``checks/power_up.sh``
+                                               the ECO, the group gates'        (enable flops high after the
+                                               enable                           first edge)
 capture ``test_mode`` at 1, ``scan_en`` at 0   capture                          func and shift timed as modes of
                                                                                 their own by ``signoff``
 capture ``scan_in*``: 2,500 ps bound, no       unselected while ``scan_en`` is  ``checks/scan_balance.py``,
