@@ -273,21 +273,6 @@ checks: $(FINISH_STAMP)
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)\|^SCAN \|^XCHECK \|PASS\|FAIL" $(CHECK_DIR)/*.log | sort -u; \
 	exit $$status
 
-# the whole sign-off from a clean checkout: every stage, the ECO, the command on the ECO's database and on
-# the frozen design's, and the project's checks. the checks and the hand-off views are made from the ECO's
-# database beside the command. the two runs of the command follow each other, because both record their
-# figures in runs/signoff.csv
-signoff: $(FINISH_STAMP) $(ECO_LAYOUT_STAMP) $(ECO_SYNTH_STAMP)
-	status=0; \
-	$(MAKE) eco-checks > $(abspath $(BUILD))/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) eco-views > $(abspath $(BUILD))/views.log 2>&1 & views=$$!; \
-	signoff run $(ECO_SIGNOFF) -j $(PLACE_THREADS) --record || status=1; \
-	wait $$checks || status=1; \
-	wait $$views || status=1; \
-	signoff run $(SIGNOFF) -j $(ROUTE_THREADS) --record || status=1; \
-	cat $(abspath $(BUILD))/checks.log; \
-	exit $$status
-
 # functional ECO on the frozen design's routed database. the RTL patch is applied to a copy of the RTL,
 # which the ECO's sign-off reads through build/eco/design.json, and its synthesis is the reference for equivalence
 ECO_DIR := $(abspath $(BUILD)/eco)
@@ -342,6 +327,21 @@ $(ECO_LAYOUT_STAMP): $(ECO_STAMP) $(FINISH_STAMP)
 	  $(CURDIR)/flow/finish.tcl > eco_finish.log 2>&1 || (tail -20 eco_finish.log; exit 1)
 	grep "^stream:" $(ECO_DIR)/flow/eco_finish.log
 	touch $@
+
+# the whole sign-off from a clean checkout: every stage, the ECO, the command on the ECO's database and on
+# the frozen design's, and the project's checks. the checks and the hand-off views are made from the ECO's
+# database beside the command. the two runs of the command follow each other, because both record their
+# figures in runs/signoff.csv
+signoff: $(FINISH_STAMP) $(ECO_LAYOUT_STAMP) $(ECO_SYNTH_STAMP)
+	status=0; \
+	$(MAKE) eco-checks > $(abspath $(BUILD))/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) eco-views > $(abspath $(BUILD))/views.log 2>&1 & views=$$!; \
+	signoff run $(ECO_SIGNOFF) -j $(PLACE_THREADS) --record || status=1; \
+	wait $$checks || status=1; \
+	wait $$views || status=1; \
+	signoff run $(SIGNOFF) -j $(ROUTE_THREADS) --record || status=1; \
+	cat $(abspath $(BUILD))/checks.log; \
+	exit $$status
 
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
