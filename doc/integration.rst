@@ -5,15 +5,19 @@ The NIC places two copies of Daugava-WQS, one per network port. Both copies
 are the same hard block, built from one routed database, and share one set of
 views. The block has no per-copy straps.
 
-The figures of the clocks, the model table and the supply's drop come from
-run R21, ``make signoff`` on a clean checkout of commit 0fb44fc
-(runs/route-18.rst), from whose final database ``make views`` built the views
-that these notes describe. That database is not signed off: the sign-off's
-simulation of the final netlist fails on one random start state, as the
-README describes. The pins, the straps and the scan chains are the same in
-R21 as in run R7, whose stages up to placement R21 shares by hash, and their
-tables still name R7. Figures that cross a macro rest on the macros'
-typical-only Liberty and are estimates.
+The views that these notes describe are built by ``make eco-views`` from
+the database of the ECO ``gate_enable`` in run R25, ``make signoff`` on a
+clean checkout of commit d397b3f (runs/route-22.rst). The ECO adds one AND
+gate to the frozen design's routed database, so that the group clock gates
+pass the first edge after power-up (Resets), and moves no cell. Each table
+below names the run it comes from. The clock, model and supply tables were
+written from run R21, the frozen design's release run; R25 gave the same
+insertion, skew at SS and drop, 65 ps of skew at FF where R21 gave 67 ps,
+and a model table with every timed port 1.3 to 2.6 ps pessimistic, which
+runs/route-22.rst lists. The pins, the straps and the scan chains are the
+same in R25 as in run R7, whose stages up to placement R25 shares by hash,
+and their tables still name R7. Figures that cross a macro rest on the
+macros' typical-only Liberty and are estimates.
 
 Views
 -----

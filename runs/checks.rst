@@ -19,6 +19,9 @@ checks/scan_shift.sh        SCAN PASS on R7's final netlist, 15,900      one sca
                             bits unloaded, 0 wrong                       one clock pin moved (796), scan_out tied low
 checks/reset_xcheck.sh      XCHECK PASS on the RTL and on R7's final     the reset of the desc_ready register
                             netlist, 440 cycles                          removed: 440 of 440 cycles unknown
+checks/power_up.sh          POWER_UP PASS on the ECO's RTL (R22),        the frozen RTL: state (0, 0) low only after
+                            outputs low after edge 2 from all four       edge 3; a missing design.json, a missing
+                            start states of the enable flops             RTL file, no yosys on the path
 checks/clock_tree.tcl       FAIL on R7's final database: 306 ps and      fails on R1, R3, R4, R5 and R7 themselves
                             103 ps at SS, 231 ps and 95 ps at FF
 checks/hold_buffers.tcl     PASS on R7's final database, 2.30%           its limit cut to 4%: FAIL, exit 1

@@ -9,7 +9,7 @@ time, runs R10 to R14 from R9's build folder with uncommitted variants of
 the clock tree (`route-10 <route-10.rst>`_), and R15 from R9's build folder
 with the clock-balancing stage before its commit. R18 and R20 were built in
 copies of R17's build folder, which gave them R17's stages up to placement
-by hash, from the working tree of the time (`route-18 <route-18.rst>`_). Figures that rest on the macros' typical-only Liberty are estimates.
+by hash, from the working tree of the time (`route-18 <route-18.rst>`_). R22 ran the ECO in a copy of R21's build folder (`route-22 <route-22.rst>`_). Figures that rest on the macros' typical-only Liberty are estimates.
 
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 Run   Source                    Stage reached           WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area um2  Record
@@ -61,6 +61,16 @@ R20   R18 to placement, tree    detailed route          -79.5     -1.13     +4.9
       hold off the ports        (stopped)
 R21   0fb44fc, clean checkout   GDS and whole sign-off  -23.9;    -0.45;    +5.0;  0        0     7,544     `route-18 <route-18.rst>`_
                                 (global route; signoff) +8.3      n/a       +1.5
+R22   R21's build folder, ECO   ECO and its whole       +8.3      n/a       +1.5   n/a      0     7,544     `route-22 <route-22.rst>`_
+      of 159b9da                sign-off (signoff)
+R23   159b9da, clean checkout   GDS; ECO sign-off       -23.9     -0.45     +5.0   0        0     n/a       `route-22 <route-22.rst>`_
+                                (stopped, no design)
+R24   d397b3f, clean checkout   GDS, ECO and both       -23.9;    -0.45;    +5.0;  0        0     n/a       `route-22 <route-22.rst>`_
+                                sign-offs (figures      n/a       n/a       n/a
+                                lost with the machine)
+R25   d397b3f, clean checkout   GDS, ECO and both       -23.9;    -0.45;    +5.0;  0        0     7,543     `route-22 <route-22.rst>`_
+                                sign-offs (global       +2.4      n/a       +2.9
+                                route; signoff)
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 
 RTL freeze
