@@ -3,14 +3,15 @@ THREADS ?= 4
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 14
 FLOW_HOME ?= /opt/orfs/flow
-CLOCK_PERIOD ?= 1176
+LOGIC_TARGET ?= 850
+LOGIC_GAIN ?= 250
 CLOCK_GATE_MIN ?= 8
 
 TOP := daugava_wqs
 KIT := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF := signoff/$(TOP).toml
-ECO_SIGNOFF := signoff/$(TOP)_gate_enable.toml
+SIGNOFF_950 := signoff/$(TOP)_950.toml
 
 SYNTH_DIR := $(abspath $(BUILD)/synth)
 FLOW_DIR := $(abspath $(BUILD)/flow)
@@ -20,13 +21,14 @@ LIB_DIR := $(abspath $(BUILD)/lib)
 export FLOW_HOME LIB_DIR
 
 # a stage is redone when the hash of its inputs changes, never on file dates. the stamp folder is left out of
-# the hash, so that a build folder moved to another checkout keeps its stages
+# the hash, so that a build folder moved to another checkout keeps its stages. each stamp holds the hash of
+# the stage's output, so that two builds can be compared stage by stage
 hash = $(firstword $(shell (echo '$(subst $(STAMP_DIR)/,,$(1))'; cat $(2)) | sha256sum))
 stamp = $(STAMP_DIR)/$(1).$(call hash,$(2),$(3))
 
 KIT_LIBS := $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*.lib*)
 LIB_STAMP := $(call stamp,lib,$(KIT_LIBS),/dev/null)
-SYNTH_STAMP := $(call stamp,synth,$(LIB_STAMP) $(CLOCK_PERIOD) $(CLOCK_GATE_MIN),design.json $(RTL_FILES) flow/synth.tcl)
+SYNTH_STAMP := $(call stamp,synth,$(LIB_STAMP) $(LOGIC_TARGET) $(LOGIC_GAIN) $(CLOCK_GATE_MIN),design.json $(RTL_FILES) flow/synth.tcl)
 SCAN_STAMP := $(call stamp,scan,$(SYNTH_STAMP),flow/scan.tcl flow/libraries.tcl flow/settings.tcl)
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(SCAN_STAMP),flow/floorplan.tcl)
 PDN_STAMP := $(call stamp,pdn,$(FLOORPLAN_STAMP),flow/pdn.tcl)
@@ -36,7 +38,7 @@ PLACE_STAMP := $(call stamp,place,$(CHAINS_STAMP),flow/place.tcl flow/timing.tcl
 
 OPENROAD = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/func.sdc STAGE_DIR=$(FLOW_DIR) openroad -no_init -exit
 
-.PHONY: all synth floorplan place ci ci-place check-floorplan picture picture-routed clean model
+.PHONY: all synth floorplan place units ci ci-place check-floorplan picture picture-routed clean model
 
 all: place
 
@@ -56,11 +58,11 @@ $(LIB_STAMP):
 $(SYNTH_STAMP): $(LIB_STAMP)
 	rm -f $(STAMP_DIR)/synth.*
 	mkdir -p $(SYNTH_DIR)
-	STAGE_DIR=$(SYNTH_DIR) CLOCK_PERIOD=$(CLOCK_PERIOD) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
+	STAGE_DIR=$(SYNTH_DIR) LOGIC_TARGET=$(LOGIC_TARGET) LOGIC_GAIN=$(LOGIC_GAIN) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
 	  RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -m1 "cells$$" $(SYNTH_DIR)/synth_stat.txt
-	touch $@
+	sha256sum $(SYNTH_DIR)/$(TOP).v > $@
 
 $(SCAN_STAMP): $(SYNTH_STAMP)
 	rm -f $(STAMP_DIR)/scan.*
@@ -68,40 +70,46 @@ $(SCAN_STAMP): $(SYNTH_STAMP)
 	cd $(FLOW_DIR) && SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v $(OPENROAD) -threads $(THREADS) $(CURDIR)/flow/scan.tcl \
 	  > $(FLOW_DIR)/2_1_scan.log 2>&1 || (tail -20 $(FLOW_DIR)/2_1_scan.log; exit 1)
 	grep "^scan:" $(FLOW_DIR)/2_1_scan.log
-	touch $@
+	sha256sum $(FLOW_DIR)/2_1_scan.odb > $@
 
 $(FLOORPLAN_STAMP): $(SCAN_STAMP)
 	rm -f $(STAMP_DIR)/floorplan.*
 	cd $(FLOW_DIR) && STAGE_IN=2_1_scan.odb $(OPENROAD) -threads $(THREADS) $(CURDIR)/flow/floorplan.tcl \
 	  > $(FLOW_DIR)/2_2_floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/2_2_floorplan.log; exit 1)
 	grep "^floorplan:" $(FLOW_DIR)/2_2_floorplan.log
-	touch $@
+	sha256sum $(FLOW_DIR)/2_2_floorplan.odb > $@
 
 $(PDN_STAMP): $(FLOORPLAN_STAMP)
 	rm -f $(STAMP_DIR)/pdn.*
 	cd $(FLOW_DIR) && STAGE_IN=2_2_floorplan.odb $(OPENROAD) -threads $(THREADS) $(CURDIR)/flow/pdn.tcl \
 	  > $(FLOW_DIR)/2_3_pdn.log 2>&1 || (tail -20 $(FLOW_DIR)/2_3_pdn.log; exit 1)
-	touch $@
+	sha256sum $(FLOW_DIR)/2_3_pdn.odb > $@
 
 $(GLOBAL_PLACE_STAMP): $(PDN_STAMP)
 	rm -f $(STAMP_DIR)/global_place.*
 	cd $(FLOW_DIR) && STAGE_IN=2_3_pdn.odb $(OPENROAD) -threads $(PLACE_THREADS) $(CURDIR)/flow/global_place.tcl \
 	  > $(FLOW_DIR)/3_1_global_place.log 2>&1 || (tail -20 $(FLOW_DIR)/3_1_global_place.log; exit 1)
-	touch $@
+	sha256sum $(FLOW_DIR)/3_1_global_place.odb > $@
 
 $(CHAINS_STAMP): $(GLOBAL_PLACE_STAMP)
 	rm -f $(STAMP_DIR)/chains.*
 	cd $(FLOW_DIR) && STAGE_IN=3_1_global_place.odb $(OPENROAD) -threads $(THREADS) $(CURDIR)/flow/scan_chains.tcl \
 	  > $(FLOW_DIR)/3_2_scan_chains.log 2>&1 || (tail -20 $(FLOW_DIR)/3_2_scan_chains.log; exit 1)
 	grep "^scan_chains:" $(FLOW_DIR)/3_2_scan_chains.log
-	touch $@
+	sha256sum $(FLOW_DIR)/3_2_scan_chains.odb > $@
 
 $(PLACE_STAMP): $(CHAINS_STAMP)
 	rm -f $(STAMP_DIR)/place.*
 	cd $(FLOW_DIR) && STAGE_IN=3_2_scan_chains.odb $(OPENROAD) -threads $(PLACE_THREADS) $(CURDIR)/flow/place.tcl \
 	  > $(FLOW_DIR)/3_3_place.log 2>&1 || (tail -20 $(FLOW_DIR)/3_3_place.log; exit 1)
 	cat $(FLOW_DIR)/place_wns.rpt $(FLOW_DIR)/place_tns.rpt $(FLOW_DIR)/place_worst.txt
-	touch $@
+	sha256sum $(FLOW_DIR)/3_place.odb > $@
+
+# failing setup endpoints at SS on the placed database, by unit, with each unit's worst path in full
+units: $(PLACE_STAMP)
+	cd $(FLOW_DIR) && STAGE_IN=3_place.odb OUT=$(FLOW_DIR)/place_units.txt $(OPENROAD) -threads $(THREADS) \
+	  $(CURDIR)/scripts/unit_slack.tcl > $(FLOW_DIR)/place_units.log 2>&1 || (tail -20 $(FLOW_DIR)/place_units.log; exit 1)
+	cat $(FLOW_DIR)/place_units.txt
 
 check-floorplan: $(CHAINS_STAMP)
 	openroad -no_init -exit -python scripts/check_floorplan.py $(FLOW_DIR)/3_2_scan_chains.odb $(FLOW_DIR)/2_3_pdn.odb
@@ -110,11 +118,9 @@ ci-place: check-floorplan
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/3_2_scan_chains.odb
 
 ci:
-	$(MAKE) eco-rtl
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS)
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(PLACE_THREADS) --out $(abspath $(BUILD))/signoff_eco_ci
 	checks/capture_protocol.sh $(abspath $(BUILD))/capture_rtl
-	DESIGN=$(BUILD)/eco/design.json checks/power_up.sh $(abspath $(BUILD))/power_up_eco
+	checks/power_up.sh $(abspath $(BUILD))/power_up_rtl
 	$(MAKE) ci-place
 
 FINAL_DIR := $(abspath $(BUILD)/final)
@@ -151,7 +157,7 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	cd $(FLOW_DIR) && CORNERS=fast STAGE_IN=4_cts_setup.odb STAGE_OUT=4_cts.odb $(OPENROAD) -threads $(PLACE_THREADS) \
 	  $(CURDIR)/flow/cts_repair.tcl > $(FLOW_DIR)/4_cts_hold.log 2>&1 || (tail -20 $(FLOW_DIR)/4_cts_hold.log; exit 1)
 	cat $(FLOW_DIR)/4_cts_wns.rpt
-	touch $@
+	sha256sum $(FLOW_DIR)/4_cts.odb > $@
 
 # clock balancing in rounds, each in a session of its own on a full global route. one round is the flow's
 # choice, since a second made the spread wider again (flow/clock_balance.tcl)
@@ -164,7 +170,7 @@ $(BALANCE_STAMP): $(CTS_STAMP)
 	  grep "^balance:" 4_balance_$$round.log; \
 	  input=4_balance_$$round.odb; \
 	done && cp $$input 4_balance.odb
-	touch $@
+	sha256sum $(FLOW_DIR)/4_balance.odb > $@
 
 $(GRT_STAMP): $(BALANCE_STAMP)
 	rm -f $(STAMP_DIR)/grt.*
@@ -176,7 +182,7 @@ $(GRT_STAMP): $(BALANCE_STAMP)
 	  -threads $(PLACE_THREADS) $(CURDIR)/flow/grt.tcl > $(FLOW_DIR)/5_1_grt_report.log 2>&1 || (tail -20 $(FLOW_DIR)/5_1_grt_report.log; exit 1)
 	cat $(FLOW_DIR)/5_1_grt_before.rpt $(FLOW_DIR)/5_1_grt_wns.rpt
 	head -1 $(FLOW_DIR)/5_1_grt_hold.rpt
-	touch $@
+	sha256sum $(FLOW_DIR)/5_1_grt.odb > $@
 
 # detailed routing is the longest stage and runs alone, so it takes more threads than the others
 $(ROUTE_STAMP): $(GRT_STAMP)
@@ -184,14 +190,14 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 	cd $(FLOW_DIR) && STAGE_IN=5_1_grt.odb $(OPENROAD) -threads $(ROUTE_THREADS) $(CURDIR)/flow/route.tcl \
 	  > $(FLOW_DIR)/5_2_route.log 2>&1 || (tail -20 $(FLOW_DIR)/5_2_route.log; exit 1)
 	grep "Number of violations" $(FLOW_DIR)/5_2_route.log | tail -1
-	touch $@
+	sha256sum $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def > $@
 
 $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -f $(STAMP_DIR)/eco.*
 	cd $(FLOW_DIR) && FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/func.sdc STAGE_DIR=$(FLOW_DIR) \
 	  THREADS=$(ROUTE_THREADS) $(CURDIR)/flow/eco.sh > $(FLOW_DIR)/5_3_eco.log 2>&1 || (tail -40 $(FLOW_DIR)/5_3_eco.log; exit 1)
 	grep "^eco:" $(FLOW_DIR)/5_3_eco.log
-	touch $@
+	sha256sum $(FLOW_DIR)/5_3_eco.odb > $@
 
 $(FINISH_STAMP): $(ECO_STAMP)
 	rm -f $(STAMP_DIR)/finish.*
@@ -199,7 +205,7 @@ $(FINISH_STAMP): $(ECO_STAMP)
 	cd $(FLOW_DIR) && STAGE_IN=5_3_eco.odb $(OPENROAD) -threads $(PLACE_THREADS) $(CURDIR)/flow/finish.tcl \
 	  > $(FLOW_DIR)/6_finish.log 2>&1 || (tail -20 $(FLOW_DIR)/6_finish.log; exit 1)
 	grep "^stream:" $(FLOW_DIR)/6_finish.log
-	touch $@
+	sha256sum $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def > $@
 
 $(VIEWS_STAMP): $(FINISH_STAMP)
 	rm -f $(STAMP_DIR)/views.*
@@ -273,70 +279,14 @@ checks: $(FINISH_STAMP)
 	grep -h "^[a-z_]*: \(PASS\|FAIL\)\|^SCAN \|^XCHECK \|PASS\|FAIL" $(CHECK_DIR)/*.log | sort -u; \
 	exit $$status
 
-# functional ECO on the frozen design's routed database. the RTL patch is applied to a copy of the RTL,
-# which the ECO's sign-off reads through build/eco/design.json, and its synthesis is the reference for equivalence
-ECO_DIR := $(abspath $(BUILD)/eco)
-ECO_PATCHES := eco/gate_enable.patch eco/capture_edge_test.patch
-ECO_FINAL_DIR := $(ECO_DIR)/final
-ECO_RTL_STAMP := $(call stamp,eco_rtl,,design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) scripts/eco_design.py)
-ECO_SYNTH_STAMP := $(call stamp,eco_synth,$(LIB_STAMP) $(ECO_RTL_STAMP) $(CLOCK_PERIOD) $(CLOCK_GATE_MIN),flow/synth.tcl)
-ECO_LAYOUT_STAMP := $(call stamp,eco_layout,$(ECO_STAMP) $(FINISH_STAMP),eco/gate_enable.tcl flow/eco_route.tcl flow/finish.tcl flow/stream.py $(BACKEND))
-ECO_OPENROAD = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/constraints/func.sdc STAGE_DIR=$(ECO_DIR)/flow openroad -no_init -exit
-
-.PHONY: eco-rtl eco-synth eco-layout eco-checks eco-views
-
-eco-rtl: $(ECO_RTL_STAMP)
-eco-synth: $(ECO_SYNTH_STAMP)
-eco-layout: $(ECO_LAYOUT_STAMP)
-
-# the project's checks and the hand-off views of the ECO's database
-eco-checks: $(ECO_LAYOUT_STAMP) $(ECO_RTL_STAMP)
-	$(MAKE) checks FINAL_DIR=$(ECO_FINAL_DIR) CHECK_DIR=$(ECO_DIR)/checks DESIGN=$(BUILD)/eco/design.json
-
-eco-views: $(ECO_LAYOUT_STAMP)
-	$(MAKE) views-database VIEWS_DATABASE=$(ECO_FINAL_DIR)/daugava_wqs.odb FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views
-
-$(ECO_RTL_STAMP):
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/design.json $(STAMP_DIR)/eco_rtl.*
-	mkdir -p $(ECO_DIR) $(STAMP_DIR)
-	cp -r rtl tb $(ECO_DIR)
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(BUILD)/eco > $(ECO_DIR)/design.json
-	touch $@
-
-$(ECO_SYNTH_STAMP): $(LIB_STAMP) $(ECO_RTL_STAMP)
-	rm -f $(STAMP_DIR)/eco_synth.*
-	mkdir -p $(ECO_DIR)/synth
-	STAGE_DIR=$(ECO_DIR)/synth CLOCK_PERIOD=$(CLOCK_PERIOD) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
-	  RTL_FILES="$(subst rtl/,$(BUILD)/eco/rtl/,$(RTL_FILES))" yosys -c flow/synth.tcl > $(ECO_DIR)/synth/synth.log 2>&1 \
-	  || (tail -20 $(ECO_DIR)/synth/synth.log; exit 1)
-	grep -m1 "cells$$" $(ECO_DIR)/synth/synth_stat.txt
-	touch $@
-
-# the edit, a detailed route of the nets that it changed, fill and stream
-$(ECO_LAYOUT_STAMP): $(ECO_STAMP) $(FINISH_STAMP)
-	rm -rf $(ECO_DIR)/flow $(ECO_FINAL_DIR) $(STAMP_DIR)/eco_layout.*
-	mkdir -p $(ECO_DIR)/flow
-	cd $(ECO_DIR)/flow && STAGE_IN=$(FLOW_DIR)/5_3_eco.odb STAGE_OUT=eco_placed.odb $(ECO_OPENROAD) -threads $(THREADS) \
-	  $(CURDIR)/eco/gate_enable.tcl > eco_placed.log 2>&1 || (tail -20 eco_placed.log; exit 1)
-	grep "^gate_enable:" $(ECO_DIR)/flow/eco_placed.log
-	cd $(ECO_DIR)/flow && STAGE_IN=eco_placed.odb $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(CURDIR)/flow/eco_route.tcl \
-	  > eco_route.log 2>&1 || (tail -20 eco_route.log; exit 1)
-	grep "^eco:" $(ECO_DIR)/flow/eco_route.log
-	cd $(ECO_DIR)/flow && FINAL_DIR=$(ECO_FINAL_DIR) STAGE_IN=5_3_eco.odb $(ECO_OPENROAD) -threads $(PLACE_THREADS) \
-	  $(CURDIR)/flow/finish.tcl > eco_finish.log 2>&1 || (tail -20 eco_finish.log; exit 1)
-	grep "^stream:" $(ECO_DIR)/flow/eco_finish.log
-	touch $@
-
-# the whole sign-off from a clean checkout: every stage, the ECO, the command on the ECO's database and on
-# the frozen design's, and the project's checks. the checks and the hand-off views are made from the ECO's
-# database beside the command. the two runs of the command follow each other, because both record their
-# figures in runs/signoff.csv
-signoff: $(FINISH_STAMP) $(ECO_LAYOUT_STAMP) $(ECO_SYNTH_STAMP)
+# the whole sign-off from a clean checkout: every stage, the command on the final database as the 850 MHz
+# product and as the 950 MHz grade, the project's checks and the hand-off views. the two runs of the command
+# follow each other, because both record their figures in runs/signoff.csv
+signoff: $(FINISH_STAMP)
 	status=0; \
-	$(MAKE) eco-checks > $(abspath $(BUILD))/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) eco-views > $(abspath $(BUILD))/views.log 2>&1 & views=$$!; \
-	signoff run $(ECO_SIGNOFF) -j $(PLACE_THREADS) --record || status=1; \
+	$(MAKE) checks > $(abspath $(BUILD))/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) views > $(abspath $(BUILD))/views.log 2>&1 & views=$$!; \
+	signoff run $(SIGNOFF_950) -j $(PLACE_THREADS) --record || status=1; \
 	wait $$checks || status=1; \
 	wait $$views || status=1; \
 	signoff run $(SIGNOFF) -j $(ROUTE_THREADS) --record || status=1; \

@@ -2,7 +2,7 @@
 
 module activity_tb;
 
-  localparam real CORE_PERIOD = 1.176;
+  localparam real CORE_PERIOD = 1.052;
   localparam real TEST_PERIOD = 2.5;
   localparam int STORM_WARMUP = 400;
   localparam int STORM_WINDOW = 2100;

@@ -1,5 +1,11 @@
 # clocks
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# the core period in ps is the 950 MHz grade's, which the flow closes. the 850 MHz product's sign-off sets
+# CORE_PERIOD to 1176 on the same database
+set core_period 1052
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,21 +60,23 @@ set_output_delay {*}$ring_reference -min 0 [get_ports {ring_out_valid ring_out_d
 # its data never enters the core. the NIC top holds the pins still, so they are bounded like the resets and
 # have no hold check. checks/scan_balance.py fails if a scan input reaches any other pin or an SE pin is not
 # driven from scan_en
-set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 
 # ring and core crossings
 # a register request enters the core through a synchronized toggle and its fields stay stable until the toggle is seen, so one core period bounds them
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # the synchronized toggle, not the clock edge, decides when the core samples a request, so its hold check is void
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # a response and the core status reach the ring node through a synchronized toggle and synchronizers, bounded like the requests
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the ring node samples a response only after its toggle is synchronized, so its hold check is void
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # resets
-# both resets are asynchronous at the pins and reach only two-flop synchronizers, bounded to one core period
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# both resets are asynchronous at the pins, bounded to one core period. ring_rst_n reaches only two-flop
+# synchronizers. core_rst_n reaches its synchronizers and the enable of the group clock gates, which it opens
+# only until the enable flops first load
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # a reset edge can arrive at any time against either clock, so its hold check is void
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

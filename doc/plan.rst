@@ -612,9 +612,11 @@ pin. Their test enables are tied low. Gate k is enabled by ``phase_q == k`` in
 shift and otherwise by the OR of two flops, one that follows ``scan_en`` low
 and one that follows it high. Neither input is a constant under case analysis,
 and both the first shift edge and the first capture edge are right. The two
-flops have no reset and can both start low, so the ECO ``gate_enable`` adds
-a low ``core_rst_n`` to the OR. The gates then pass the first edge after
-power-up, and the core reset acts from edge f+2 as the interface specifies.
+flops have no reset and can both start low, so a low ``core_rst_n`` joins
+the OR. The gates then pass the first edge after power-up, and the core reset
+acts from edge f+2 as the interface specifies. Without that term the gates
+blocked the first edge from one start state in the final-netlist simulation of
+run R21.
 After the first edge the flops hold the OR high, so the reset pin never
 changes an enable again. Shift edge
 s, counted from the first edge at which ``scan_en`` is high, passes gate s mod

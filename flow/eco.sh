@@ -94,11 +94,19 @@ if [ "$violations" -gt 0 ]; then
   repair_round func slow
 fi
 
-# a hold miss that only a test mode shows is repaired under that mode's constraints
-for mode in shift capture; do
+# hold at FF in every mode after the last edit. the slew round can take func hold below zero again, as
+# it can a test mode's, so a mode that misses is repaired under its own constraints and every mode is read again
+for mode in func shift capture; do
   slack=$(hold_slack 5_3_eco_after_${mode}_fast.rpt)
   if awk -v slack="$slack" 'BEGIN { exit !(slack < 0) }'; then
     echo "eco: $mode hold at FF is $slack ps, repaired under $mode"
     repair_round $mode fast
+  fi
+done
+for mode in func capture shift; do
+  slack=$(hold_slack 5_3_eco_after_${mode}_fast.rpt)
+  echo "eco: $mode hold at FF after the last edit $slack ps"
+  if awk -v slack="$slack" 'BEGIN { exit !(slack < 0) }'; then
+    exit 1
   fi
 done

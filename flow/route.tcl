@@ -10,3 +10,4 @@ check_antennas -report_file $report_dir/5_2_antenna.rpt
 global_connect
 
 write_db $report_dir/5_route.odb
+write_def $report_dir/5_route.def

@@ -43,18 +43,6 @@ sources.VSS = [
   ["M9", 143.5, 171.875], ["M9", 143.5, 178.125], ["M9", 150.0, 171.875], ["M9", 150.0, 178.125], ["M9", 156.5, 171.875], ["M9", 156.5, 178.125],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -118,6 +106,15 @@ names = ["desc_header"]
 reason = "bits 31:22 and 127:64 of a wait header belong to the queue scheduler; the block reads only the opcode, queue, counter and target fields"
 
 # resets and crossings
+# the reset pin's entry for the group clock gates comes first, because the first entry that matches takes a
+# crossing. checks/power_up.sh asserts in simulation that the enable flops hold the gates open after the first edge
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_clocks.u_group_gate_*.u_icg"]
+modes = ["func"]
+reason = "the core reset pin opens the group clock gates only until the enable flops first load, so that the first edge after power-up reaches the reset synchronizers, and it never changes their enable after that edge"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
