@@ -3,8 +3,7 @@ THREADS ?= 4
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 14
 FLOW_HOME ?= /opt/orfs/flow
-LOGIC_TARGET ?= 850
-LOGIC_GAIN ?= 250
+CLOCK_PERIOD ?= 1176
 CLOCK_GATE_MIN ?= 8
 
 TOP := daugava_wqs
@@ -28,7 +27,7 @@ stamp = $(STAMP_DIR)/$(1).$(call hash,$(2),$(3))
 
 KIT_LIBS := $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*.lib*)
 LIB_STAMP := $(call stamp,lib,$(KIT_LIBS),/dev/null)
-SYNTH_STAMP := $(call stamp,synth,$(LIB_STAMP) $(LOGIC_TARGET) $(LOGIC_GAIN) $(CLOCK_GATE_MIN),design.json $(RTL_FILES) flow/synth.tcl)
+SYNTH_STAMP := $(call stamp,synth,$(LIB_STAMP) $(CLOCK_PERIOD) $(CLOCK_GATE_MIN),design.json $(RTL_FILES) flow/synth.tcl)
 SCAN_STAMP := $(call stamp,scan,$(SYNTH_STAMP),flow/scan.tcl flow/libraries.tcl flow/settings.tcl)
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(SCAN_STAMP),flow/floorplan.tcl)
 PDN_STAMP := $(call stamp,pdn,$(FLOORPLAN_STAMP),flow/pdn.tcl)
@@ -58,7 +57,7 @@ $(LIB_STAMP):
 $(SYNTH_STAMP): $(LIB_STAMP)
 	rm -f $(STAMP_DIR)/synth.*
 	mkdir -p $(SYNTH_DIR)
-	STAGE_DIR=$(SYNTH_DIR) LOGIC_TARGET=$(LOGIC_TARGET) LOGIC_GAIN=$(LOGIC_GAIN) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
+	STAGE_DIR=$(SYNTH_DIR) CLOCK_PERIOD=$(CLOCK_PERIOD) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
 	  RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -m1 "cells$$" $(SYNTH_DIR)/synth_stat.txt

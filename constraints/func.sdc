@@ -1,7 +1,7 @@
 # clocks
-# the core period in ps is the 950 MHz grade's, which the flow closes. the 850 MHz product's sign-off sets
-# CORE_PERIOD to 1176 on the same database
-set core_period 1052
+# the core period in ps is the 850 MHz product's, which the flow closes. the 950 MHz grade's sign-off sets
+# CORE_PERIOD to 1052 on the same database
+set core_period 1176
 if {[info exists ::env(CORE_PERIOD)]} {
   set core_period $::env(CORE_PERIOD)
 }

@@ -9,9 +9,6 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_verilog $::env(SYNTH_NETLIST)
 link_design daugava_wqs
 
-# synthesis buffers, which placement puts back on its own wire estimate
-remove_buffers
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]

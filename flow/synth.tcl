@@ -48,34 +48,12 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt_clean
 
-# logic mapping against a delay target in ps
-# abc's default mapper ignored -D on this design and recovered area on every path up to its slowest, so that
-# adders and compares came out as ripple chains, up to 40 cells deep. map takes the target as the required time
-# of every output. the target leaves the period's room for clock-to-output, setup, uncertainty, 5% OCV and wire.
-# buffering and sizing see the real loads. the buffers are removed ahead of placement (flow/scan.tcl), so that
-# placement buffers on its own wire estimate
+# logic mapping against the setup period in ps
 set liberty_args {}
 foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
-set target $::env(LOGIC_TARGET)
-set script [open $out_dir/abc.script w]
-puts $script "strash
-&get -n
-&fraig -x
-&put
-scorr
-dc2
-strash
-dch -f
-map -D $target -G $::env(LOGIC_GAIN)
-topo
-buffer -c
-upsize -D $target
-dnsize -D $target
-stime -c"
-close $script
-abc -script $out_dir/abc.script {*}$liberty_args {*}$dont_use
+abc -D $::env(CLOCK_PERIOD) {*}$liberty_args {*}$dont_use
 opt_clean -purge
 
 # ties and feedthroughs
