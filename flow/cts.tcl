@@ -400,8 +400,11 @@ proc nearest_source {x y target candidates} {
 # the buffer's delay is taken as 40 ps at first, then measured, and each macro is hung again with its own
 set macro_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set macros {}
-foreach inst [lsort -unique [lmap pair $macro_pins {[lindex $pair 0] getInst}]] {
-  set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
+# the macros are taken in the order of their names. sorted as object handles, which carry heap addresses,
+# their order changed from one build to the next and so did the tree (run R27 against R28)
+foreach macro_name [lsort -unique [lmap pair $macro_pins {[[lindex $pair 0] getInst] getName}]] {
+  set inst [$block findInst $macro_name]
+  set name [string map {. _ \\ {} [ {} ] {}} $macro_name]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
   set net [odb::dbNet_create $block clknet_macro_$name]
   $net setSigType CLOCK

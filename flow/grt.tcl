@@ -48,6 +48,12 @@ switch $step {
     # the limit (29 pins in run R18)
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 15
+
+    # hold from the functional inputs is left to the ECO stage, which repairs it on the routed extraction
+    # against the register that sign-off counts the budgets from. here the budgets count from a register
+    # chosen on the wire estimate, and in run R27 the repair put five buffers on rel_ready and took global
+    # route from -32 to -135 ps of setup
+    set_false_path -hold -from [get_ports {desc_valid desc_header* cpl_valid cpl_record* rel_ready}]
     unset_dont_use {HB*xp67_ASAP7_75t_L}
     repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 65
     set_dont_use {HB*xp67_ASAP7_75t_L}
