@@ -5,19 +5,27 @@ The NIC places two copies of Daugava-WQS, one per network port. Both copies
 are the same hard block, built from one routed database, and share one set of
 views. The block has no per-copy straps.
 
-The views that these notes describe are built by ``make eco-views`` from
-the database of the ECO ``gate_enable`` in run R25, ``make signoff`` on a
-clean checkout of commit d397b3f (runs/route-22.rst). The ECO adds one AND
-gate to the frozen design's routed database, so that the group clock gates
-pass the first edge after power-up (Resets), and moves no cell. Each table
-below names the run it comes from. The clock, model and supply tables were
-written from run R21, the frozen design's release run; R25 gave the same
-insertion, skew at SS and drop, 65 ps of skew at FF where R21 gave 67 ps,
-and a model table with every timed port 1.3 to 2.6 ps pessimistic, which
-runs/route-22.rst lists. The pins, the straps and the scan chains are the
-same in R25 as in run R7, whose stages up to placement R25 shares by hash,
-and their tables still name R7. Figures that cross a macro rest on the
-macros' typical-only Liberty and are estimates.
+The block for integration is release 1.1, signed off at 850 MHz. Its views
+are built by ``make eco-views`` at commit d397b3f from the database of the
+ECO ``gate_enable`` in run R25, ``make signoff`` on a clean checkout of that
+commit (runs/route-22.rst). The ECO adds one AND gate to the frozen design's
+routed database, so that the group clock gates pass the first edge after
+power-up (Resets), and moves no cell. Each table below names the run it
+comes from. The clock, model and supply tables were written from run R21,
+the frozen design's release run; R25 gave the same insertion, skew at SS
+and drop, 65 ps of skew at FF where R21 gave 67 ps, and a model table with
+every timed port 1.3 to 2.6 ps pessimistic, which runs/route-22.rst lists.
+The pins, the straps and the scan chains are the same in R25 as in run R7,
+whose stages up to placement R25 shares by hash, and their tables still
+name R7. Figures that cross a macro rest on the macros' typical-only
+Liberty and are estimates.
+
+Every boundary model of release 1.1 was made at the product's core period
+of 1.176 ns and serves the 850 MHz product. There is no 950 MHz grade: the
+current checkout's database (run R29, runs/route-27.rst) is not signed off
+at either period, and its views are not for integration. On that database
+the gate enable term is part of the RTL rather than an ECO, and the reset
+section below holds for both.
 
 Views
 -----

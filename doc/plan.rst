@@ -568,6 +568,12 @@ Clock                            Source       Period   Modes          Reaches
 ``shift_clk0`` to ``shift_clk3`` group gates  10 ns    shift          scan group 0 to 3
 ================================ ============ ======== ============== ===================================
 
+A 950 MHz speed grade is the same block at a core period of 1.052 ns, with
+every other limit unchanged. The flow closes the product's 1.176 ns, and
+``signoff/daugava_wqs_950.toml`` times the same final database at 1.052 ns
+through ``CORE_PERIOD`` in ``constraints/func.sdc``. The grade is not met
+(runs/place-5.rst, runs/route-27.rst).
+
 The tester drives the 400 MHz test clock on ``core_clk``, so the core clock
 path has no mux. Four group clock gates sit at the root. In func and capture
 every gate passes every edge. In shift a two-bit phase counter on the ungated
@@ -982,7 +988,11 @@ Instances          about 48,000 with scan, set by ``RELEASE_DEPTH``. The floorpl
                    holds synthesized cells, 14 macros and about 6,150 taps and end
                    caps, about 46,040, 46,910 and 47,870 instances at depths 64, 96
                    and 128, so the depth is 128.
-SLVT               at most 25% of cells, LVT unrestricted
+SLVT               at most 25% of cells, LVT unrestricted. Logic is mapped to LVT, every
+                   clock cell is SLVT, and the repairs and the ECO stage's threshold
+                   swaps put SLVT only on paths that miss setup. Built, that is 4.6% of
+                   cells (run R29), which leaves 20 points of the share for the 950 MHz
+                   grade.
 Hold buffers       under 8% of cell area, in func and shift together. The macros have
                    12 x 74 + 2 x 80 = 1,048 address, data and enable inputs besides the write
                    masks, and 50 ps of hold on each would take near 5.6% unaided. The macros

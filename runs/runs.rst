@@ -19,6 +19,12 @@ P2    working tree, depth 96    detailed placement      -98       -85       n/a 
 P3    a0b04f8 (+ counter edits  detailed placement      -56       -27       n/a    n/a      n/a   6,492     `place-3 <place-3.rst>`_
       in progress), depth 128
 P4    2ba15ca, depth 128        detailed placement      +21       0         n/a    n/a      n/a   6,492     `place-4 <place-4.rst>`_
+P5    working tree, 1.052 ns,   detailed placement      -60.3     -9.93     n/a    n/a      n/a   n/a       `place-5 <place-5.rst>`_
+      release 1.1 synthesis
+P6    scratch, counter apart    detailed placement      -104.4    -11.94    n/a    n/a      n/a   n/a       `place-5 <place-5.rst>`_
+P7    scratch, abc map          detailed placement      +4.8 to   0 to      n/a    n/a      n/a   n/a       `place-5 <place-5.rst>`_
+                                                        -52.5     -5.92
+P8    abd0e5c, 1.052 ns         detailed placement      -24.8     -1.13     n/a    n/a      n/a   n/a       `place-5 <place-5.rst>`_
 R1    2ba15ca, depth 128        global route (detailed  -206      -57.6     +4.7   0        n/a   7,677     `route-1 <route-1.rst>`_
       route stopped)
 R2    R1's tree, route.tcl of   global route (detailed  -263      -35.0     +3.8   0        n/a   n/a       `route-1 <route-1.rst>`_
@@ -71,6 +77,16 @@ R24   d397b3f, clean checkout   GDS, ECO and both       -23.9;    -0.45;    +5.0
 R25   d397b3f, clean checkout   GDS, ECO and both       -23.9;    -0.45;    +5.0;  0        0     7,543     `route-22 <route-22.rst>`_
                                 sign-offs (global       +2.4      n/a       +2.9
                                 route; signoff)
+R26   abd0e5c, P8's build       global route            -366.2    -227.9    -41.6  0        n/a   n/a       `place-5 <place-5.rst>`_
+      folder, 1.052 ns
+R27   e3760ce, clean checkout   global route (stopped   -135.2    -4.22     -0.2   0        n/a   n/a       `route-27 <route-27.rst>`_
+                                in detailed route)
+R28   e3760ce, second build     detailed route          n/a       n/a       n/a    n/a      n/a   n/a       `route-27 <route-27.rst>`_
+                                (stopped)
+R29   0aab51f, clean checkout   GDS and both sign-offs  -65.9;    -2.07;    +5.0   0        0     7,582     `route-27 <route-27.rst>`_
+                                (global route; signoff  -106.8    n/a
+                                at 1.176 ns)
+R30   0aab51f, second build     detailed route          -65.9     -2.07     n/a    0        0     n/a       `route-27 <route-27.rst>`_
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 
 RTL freeze

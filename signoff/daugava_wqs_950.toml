@@ -20,3 +20,7 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# the bench runs the core clock at 1.176 ns unless it is given the grade's period
+[power]
+workload = "test=workload +period_ns=1.052"
