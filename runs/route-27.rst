@@ -202,3 +202,28 @@ SLVT share                             4.7%                    4.6% (2,438 of 52
 cells after routing                    52,074                  52,853
 power, sign-off                        69.5 mW                 69.5 mW; 74.7 mW at 1.052 ns
 ====================================== ======================= =======================
+
+R31: hold repair with both corners, by hand on R29's database
+--------------------------------------------------------------
+
+R31 repeated R29's ECO stage by hand from its database after the threshold
+swaps (``5_3_eco_swapped.odb``), in a copy of R29's build folder, with the
+first hold repair run in a session that loads both corners, so that
+``repair_timing -hold`` refuses moves that break setup at SS. Everything
+else was the stage's own script: the route of the changed nets, one-corner
+reports, and one further hold round at FF under func::
+
+  first repair, SS and FF loaded   188 hold buffers, estimate SS setup +1.5 ps, FF hold +5.0 ps
+  routed, one corner a session     func setup SS +1.5 ps; hold FF func -19.0, capture -19.0, shift -1.5 ps
+  hold round at FF, FF alone       7 cells
+  routed, one corner a session     func setup SS +1.5 ps; hold FF func +5.0, capture -1.5, shift -1.5 ps
+
+The misses of -19.0 ps were four macro write-data inputs (``wd_in[37]`` of
+the heads and pools of slots 2 and 3), which the second round mended
+without cost to setup. The two macro clock buffer inputs over the slew
+limit were left, as in R29. Against R29's -106.8 ps this points to the
+next change of ``flow/eco.sh``: the first hold repair with both corners
+loaded. With both loaded, the port budgets count from another register
+than sign-off's (run R15), so the one-corner reports and rounds that
+follow remain the judge. The change was not committed, because a release
+run of it would not have ended in this session.

@@ -87,6 +87,8 @@ R29   0aab51f, clean checkout   GDS and both sign-offs  -65.9;    -2.07;    +5.0
                                 (global route; signoff  -106.8    n/a
                                 at 1.176 ns)
 R30   0aab51f, second build     detailed route          -65.9     -2.07     n/a    0        0     n/a       `route-27 <route-27.rst>`_
+R31   R29's database, ECO by    ECO (reports only)      +1.5      0         +5.0   n/a      0     n/a       `route-27 <route-27.rst>`_
+      hand, two-corner hold
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 
 RTL freeze

@@ -93,10 +93,12 @@ Main differs from release 1.1 in these ways:
   database read -31.3 ps at 1.176 ns. The stage's hold repair at FF, in a
   session with the fast corner alone, put buffers on the shared stem of
   `rel_ready`'s fanout, where the hold-critical and setup-critical
-  endpoints part later, and the session cannot see setup at SS. The next
-  step is a hold repair that keeps SS setup in view on port paths, with the
-  budget's reference register fixed to sign-off's, or hold buffers placed
-  at the hold-critical endpoints alone. Two macro clock buffers' inputs
+  endpoints part later, and the session cannot see setup at SS. Run R31
+  repeated the stage by hand on R29's database with the first hold repair
+  in a session that loads both corners, and after routing and one more
+  hold round at FF read setup +1.5 ps at SS and func hold +5.0 ps
+  (runs/route-27.rst); that change to `flow/eco.sh` is the next step, and
+  has not had a release run. Two macro clock buffers' inputs
   (0.326 ns against 0.32 ns) and one register's clock pin at TT (68.1 ps
   against 60 ps) also fail.
 - The 950 MHz grade was not reached. Three syntheses were tried at
@@ -179,7 +181,7 @@ package `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants through `signoff`, the capture protocol and power-up checks on the RTL, then synthesis to global placement, the floorplan check and `signoff run --early` (863 s on run R29's machine, a clean clone with an empty HOME, alongside R29's ECO stage and R30's detailed route) |
+| `make ci` | the test command: lock, bench, coverage and mutants through `signoff`, the capture protocol and power-up checks on the RTL, then synthesis to global placement, the floorplan check and `signoff run --early` (about 12 minutes: 694 s on a clean clone of commit 7bc6ba8 with an empty HOME, and 863 s for commit 0aab51f beside run R29's ECO stage) |
 | `make place` | synthesis, scan swap, floorplan, power grid, placement and scan stitching |
 | `make units` | failing setup endpoints at SS on the placed database, by unit, with each unit's worst path |
 | `make grt` | clock tree, one round of clock balancing on a full global route (`make balance`), and global routing, with the database saved for judging before detailed routing |
