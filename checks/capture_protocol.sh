@@ -38,7 +38,7 @@ timeout 1200 iverilog -g2012 -o "$out/capture_$side.vvp" -s capture_tb \
   "$source_file" views/fakeram_256x64.v views/fakeregfile_128x64.v "${cells[@]}" \
   checks/capture_tb.sv 2>"$out/compile_$side.log" || { tail -20 "$out/compile_$side.log"; fail "compile of the $side"; }
 
-# protocol run, then the variant with one ring input an edge early
+# protocol run, then the variants with one ring input or scan_en an edge early
 run() {
   local name=$1
   shift
@@ -64,6 +64,10 @@ case $verdict in
   *) fail "early variant on the $side did not fire A1: $verdict" ;;
 esac
 
+run early_scan +early_scan_enable
+grep '^A1 error: scan_en' "$out/early_scan_$side.log" | head -5 | sed 's/^/expected in the early scan variant: /'
+grep -q '^A1 error: scan_en' "$out/early_scan_$side.log" || fail "early scan variant on the $side did not fire A1 on scan_en: $verdict"
+
 # scan_out is logged but left out of the comparison. the rtl drives it low, while in the netlist it gives the
 # chain ends, and most of those are flops without reset that this stimulus never loads
 if [ "$side" = netlist ]; then
@@ -75,7 +79,7 @@ if [ "$side" = netlist ]; then
     fail "netlist strobes differ from the rtl, $(grep -c '^<' "$out/strobes.diff") lines, see $out/strobes.diff"
   fi
   lines=$(wc -l <"$out/ring_strobes_rtl.log")
-  echo "capture_protocol: PASS netlist, protocol run passed, early variant fired A1, $lines ring strobe lines equal to the rtl"
+  echo "capture_protocol: PASS netlist, protocol run passed, both early variants fired A1, $lines ring strobe lines equal to the rtl"
 else
-  echo "capture_protocol: PASS rtl, protocol run passed, early variant fired A1"
+  echo "capture_protocol: PASS rtl, protocol run passed, both early variants fired A1"
 fi

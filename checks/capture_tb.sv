@@ -7,6 +7,7 @@ module capture_monitor (
   input logic ring_in_valid,
   input logic [15:0] ring_in_data,
   input logic [15:0] scan_in,
+  input logic scan_en,
   input logic strobe
 );
 
@@ -20,11 +21,11 @@ module capture_monitor (
   int a2_count = 0;
   time last_rise = 0;
   bit risen = 0;
-  time changed_at [5];
-  string names [5] = '{"ring_in_valid", "ring_in_data", "core_rst_n", "ring_rst_n", "scan_in"};
+  time changed_at [6];
+  string names [6] = '{"ring_in_valid", "ring_in_data", "core_rst_n", "ring_rst_n", "scan_in", "scan_en"};
 
   initial begin
-    for (int pin = 0; pin < 5; pin++) begin
+    for (int pin = 0; pin < 6; pin++) begin
       changed_at[pin] = 0;
     end
   end
@@ -48,11 +49,12 @@ module capture_monitor (
   always @(core_rst_n) note_change(2);
   always @(ring_rst_n) note_change(3);
   always @(scan_in) note_change(4);
+  always @(scan_en) note_change(5);
 
   always @(posedge core_clk) begin
     last_rise = $time;
     risen = 1;
-    for (int pin = 0; pin < 5; pin++) begin
+    for (int pin = 0; pin < 6; pin++) begin
       if ($time - changed_at[pin] < SETTLE) begin
         a1_error(pin, $time);
       end
@@ -122,6 +124,7 @@ module capture_tb;
     .ring_in_valid (dut.ring_in_valid),
     .ring_in_data  (dut.ring_in_data),
     .scan_in       (dut.scan_in),
+    .scan_en       (dut.scan_en),
     .strobe        (strobe)
   );
 
@@ -130,6 +133,8 @@ module capture_tb;
   realtime last_rise = 0.0;
   bit early_ring_input = 0;
   bit early_pending = 0;
+  bit early_scan_enable = 0;
+  bit early_scan_pending = 0;
   int strobe_log;
   int strobes = 0;
   int checks = 0;
@@ -150,6 +155,11 @@ module capture_tb;
   task automatic change_ring(input logic valid, input logic [15:0] data);
     ring_in_valid = valid;
     ring_in_data = data;
+    changed_at = $realtime;
+  endtask
+
+  task automatic change_scan_enable(input logic level);
+    scan_en = level;
     changed_at = $realtime;
   endtask
 
@@ -175,6 +185,12 @@ module capture_tb;
       if (early_pending && edge_index == edges - 2) begin
         ring_in_valid = 1'b1;
         early_pending = 0;
+      end
+
+      // the early scan variant lowers scan_en before the last shift edge instead of after it
+      if (early_scan_pending && edge_index == edges - 2) begin
+        scan_en = 1'b0;
+        early_scan_pending = 0;
       end
       #(PERIOD / 2);
     end
@@ -281,9 +297,17 @@ module capture_tb;
       $finish;
     end
     early_ring_input = $test$plusargs("early_ring_input");
+    early_scan_enable = $test$plusargs("early_scan_enable");
 
-    // gate enables settle
+    // gate enables settle, and the shift phase clears
     pulse(4);
+
+    // one edge for each group in shift, then back to capture
+    change_scan_enable(1'b1);
+    early_scan_pending = early_scan_enable;
+    pulse(4);
+    change_scan_enable(1'b0);
+    pulse(1);
 
     // reset from the pins, which bypass the synchronizers in test_mode
     change_resets(1'b0, 1'b0, 16'h5A3C);

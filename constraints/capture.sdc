@@ -9,8 +9,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test controls
 # test_mode is high in capture, so the ring node takes group 0's clock and the reset pins bypass their synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is low in capture, so every scan flop takes its functional input on the capture edge
-set_case_analysis 0 [get_ports scan_en]
 
 # drivers, loads and variation
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -37,11 +35,19 @@ set_output_delay {*}$test_reference -min 0 [get_ports {rel_valid rel_data*}]
 set_input_delay {*}$test_reference -max 470 [get_ports rel_ready]
 set_input_delay {*}$test_reference -min 0 [get_ports rel_ready]
 
-# scan inputs, unused in capture
-# each scan input reaches only the SI pin of its chain's first flop, and scan_en at 0 keeps SI unselected, so
-# its data is not captured. the tester changes the pins only with the test clock stopped, so they are bounded
-# and have no hold check. checks/scan_balance.py fails if a scan input reaches any other pin, and
-# checks/capture_protocol.sh asserts the stopped clock at the ports
+# scan enable
+# scan_en is left free here, so that its change between shift and capture is timed, to the SE pins, the clock
+# gates and the macros. the tester changes it only with the test clock stopped low, four test clocks before the
+# next edge, so it is bounded to one test clock and its hold check is void. the capture edges themselves come
+# with scan_en low. checks/capture_protocol.sh asserts the stopped clock at the port
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# scan inputs
+# each scan input reaches only the SI pin of its chain's first flop, which takes it only with scan_en high. the
+# tester changes the pins only with the test clock stopped, so they are bounded and have no hold check.
+# checks/scan_balance.py fails if a scan input reaches any other pin, and checks/capture_protocol.sh asserts the
+# stopped clock at the ports
 set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 
