@@ -185,7 +185,9 @@ Ports                           Dir func             capture          shift
                                                      four cycles      of group i/4
 ``core_rst_n``, ``ring_rst_n``  in  asynchronous,    2,500 ps bound,  held high
                                     1,176 ps bound   no hold check
-``test_mode``, ``scan_en``      in  static           static           static
+``test_mode``                   in  static           static           static
+``scan_en``                     in  static           2,500 ps bound,  static
+                                                     no hold check
 =============================== === ================ ================ =================
 
 The budgets of ``desc_ready``, ``cpl_credit`` and ``rel_ready`` are set in
@@ -195,11 +197,12 @@ output register's load enable. The resets in func reach only two-flop
 synchronizers, so they are bounded to one core period with no hold check. A
 scan input reaches only the SI pin of its chain's first flop, through three
 buffers that delay it for shift hold, and ``scan_en`` at 0 leaves that pin
-unselected. In func
-and capture the scan inputs are therefore bounded the same way and must be
-held still. In capture the resets bypass their
+unselected. In func and capture the scan inputs are therefore bounded the
+same way and must be held still. In capture the resets bypass their
 synchronizers and are bounded to one test clock, because the tester changes
-them only with the test clock stopped.
+them only with the test clock stopped. ``scan_en`` is bounded the same way in
+capture, where it is left free so that its change between shift and capture
+is timed.
 
 Timing model against the block
 ------------------------------
@@ -323,7 +326,8 @@ the third ring edge that samples ``ring_rst_n`` low the node drives
 ``ring_out_valid`` low and takes nothing from the ring. Its reset ends after
 ring edge 1, and a frame whose first word is presented for ring edge 2 is
 accepted. A frame that runs across the end of a ring reset is dropped, and a
-request in progress when the ring reset begins gets no response. A core reset
+request in progress when the ring reset begins gets no response, or only the
+words of its response that leave before that third edge. A core reset
 alone leaves the ring node forwarding frames.
 
 Test
@@ -363,7 +367,10 @@ Chain lengths             495 or 496 (chains 0, 4, 8, 12 hold 496)     R7
 Shift clock               100 MHz per group, groups 2.5 ns apart       plan
 ========================= ============================================ ======
 
-The tester must hold both resets released in shift. Capture is applied in
+The tester must hold both resets released in shift. After power-up, at least
+one test clock edge with ``scan_en`` low comes before the first shift edge.
+``scan_en`` changes only while the tester holds the test clock low, at least
+four test clocks (10 ns) before the next rising edge. Capture is applied in
 tester cycles of one test clock (2.5 ns), and the test clock may be held low
 for any number of cycles. The tester must follow these rules in capture:
 
@@ -411,14 +418,16 @@ func    ``scan_in*``: 1,176 ps bound, no       reaches only the SI pin of its   
 func    ``ring_clk`` to ``core_clk`` and back: toggle handshakes through two-   ``signoff`` crossings, testbench
         1,176 ps bound, no hold check          flop synchronizers               ring runs
 func    resets: 1,176 ps bound, no hold check  asynchronous, reach only two-    ``signoff`` crossings, testbench
-                                               flop synchronizers and, after    reset runs, ``checks/power_up.sh``
-                                               the ECO, the group gates'        (enable flops high after the
-                                               enable                           first edge)
-capture ``test_mode`` at 1, ``scan_en`` at 0   capture                          func and shift timed as modes of
+                                               flop synchronizers and the       reset runs, ``checks/power_up.sh``
+                                               group gates' enable              (enable flops high after the
+                                                                                first edge)
+capture ``test_mode`` at 1                     capture                          func and shift timed as modes of
                                                                                 their own by ``signoff``
-capture ``scan_in*``: 2,500 ps bound, no       unselected while ``scan_en`` is  ``checks/scan_balance.py``,
-        hold check                             0, changed with the clock        ``checks/capture_protocol.sh`` A1
-                                               stopped
+capture ``scan_en``: 2,500 ps bound, no hold   changed with the clock stopped,  ``checks/capture_protocol.sh`` A1
+        check                                  10 ns before the next edge       and its early scan variant
+capture ``scan_in*``: 2,500 ps bound, no       reaches only the SI pin of its   ``checks/scan_balance.py``,
+        hold check                             chain's first flop, changed      ``checks/capture_protocol.sh`` A1
+                                               with the clock stopped
 capture resets: 2,500 ps bound, no hold or     synchronizers bypassed, changed  ``checks/capture_protocol.sh`` A1
         removal check                          with the clock stopped
 capture ring inputs: multicycle of 4 for       changed with the clock stopped,  ``checks/capture_protocol.sh`` A1

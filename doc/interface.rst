@@ -26,7 +26,7 @@ Port               Dir Width Clock         Budget        Edge    Function
 ``core_rst_n``     in  1     asynchronous                south   core reset, active low
 ``ring_rst_n``     in  1     asynchronous                south   ring reset, active low
 ``test_mode``      in  1     static                      south   high in capture and shift
-``scan_en``        in  1     static                      south   high in shift
+``scan_en``        in  1     test clock                  south   high in shift
 ``desc_valid``     in  1     ``core_clk``  input 420 ps  west    header valid
 ``desc_header``    in  128   ``core_clk``  input 420 ps  west    descriptor header
 ``desc_ready``     out 1     ``core_clk``  output 420 ps west    intake ready
@@ -82,10 +82,15 @@ shift   1             1           chains shift, group k on ``shift_clk<k>``
 ``test_mode`` low with ``scan_en`` high is not used. In capture and shift the
 reset synchronizers are bypassed, so ``core_rst_n`` and ``ring_rst_n`` act
 directly on the flops. In capture the intake, completion and re-injection
-ports keep their budgets against the test clock. The ring inputs, the reset
-pins and the scan inputs change only while the tester holds the test clock
-low, after its last rising edge and at least four test clocks (10 ns) before
-the next one, and they are held through every edge of a burst. The ring
+ports keep their budgets against the test clock. Counting edges from the first
+test clock edge at which ``core_rst_n`` is high, ``desc_ready`` rises and the
+credits come two test clock edges earlier than in func. A response header
+leaves after the seventh test clock edge after the last word of its request.
+The ring inputs, the reset pins and the scan inputs change only while the
+tester holds the test clock low, after its last rising edge and at least four
+test clocks (10 ns) before the next one, and they are held through every edge
+of a burst. ``scan_en`` changes only while the tester holds the test clock
+low, at least four test clocks (10 ns) before the next rising edge. The ring
 outputs and ``scan_out`` are strobed only with the clock stopped, at least
 10 ns after the last rising edge. The ring and scan ports therefore have 4 ns
 against the test clock as a multicycle of four. In shift both resets are held
@@ -100,6 +105,8 @@ output and does not depend on ``desc_valid`` in the same cycle. The block
 places no rule on ``desc_valid`` or ``desc_header`` in a cycle in which
 ``desc_ready`` is low. ``desc_ready`` is low during a core reset, during the
 clear that follows it, and while CONTROL bit 0 (intake enable) is zero.
+``desc_ready`` also stays low while an insert waits for a round of its
+counter, so a full release buffer can stop intake.
 
 =========== ========= ====================================================
 Bits        Field     Use
@@ -115,7 +122,11 @@ Bits        Field     Use
 Headers are processed in the order in which they are accepted. A queue is
 waiting from the registration of its wait until its release. The outcome of
 each header is given below, where value is the counter's value when the wait
-reaches the counter unit.
+reaches the counter unit. With intake, the lane and the counter otherwise
+idle, a WAIT accepted at edge a sees every record on its counter accepted up
+to edge a+5, and none accepted from edge a+6. It reads the value later when it
+waits behind earlier waits, behind records on its lane (at most eight cycles),
+or behind a round, insert or refill of its counter.
 
 ================================================ ==========================================================
 Header                                           Outcome
@@ -129,12 +140,13 @@ WAIT, (value - target) mod 2^32 in 1 to 2^31-1   registered with the value as it
 WAIT, target 2^31 ahead of value                 registered, ERROR.TARGET_WINDOW set, the queue waits
 ================================================ ==========================================================
 
-A registered wait marks its queue as waiting, takes the next 16-bit
+A registered wait marks its queue as waiting and takes the next 16-bit
 registration stamp (0 for the first wait after a core reset, then one more for
-every registered wait), and adds one to WAITS_REGISTERED and to WAITERS. A
-dropped header takes no stamp. Up to 1,024 waiters can be registered at once,
-one per queue, on any mix of counters. The wakeup table cannot run out of rows
-for them, so ``desc_ready`` is never held low for lack of table space.
+every registered wait). WAITS_REGISTERED counts it at once, and WAITERS when
+it joins its counter's chain. A dropped header takes no stamp. Up to 1,024
+waiters can be registered at once, one per queue, on any mix of counters. The
+wakeup table cannot run out of rows for them, so ``desc_ready`` is never held
+low for lack of table space.
 
 Completions
 -----------
@@ -286,15 +298,17 @@ presented one after another in registration order, oldest stamp first. No
 queue of another round is presented between them. Rounds of one counter are
 presented in the order of their targets, so a waiter of a later round has a
 higher target, or an equal target and a younger stamp, than every waiter of an
-earlier round of that counter. Two exceptions apply: a waiter registered with
+earlier round of that counter that was still waiting, and not yet reached,
+when it was registered. Two exceptions apply: a waiter registered with
 a target 2^31 ahead, and a waiter registered after a flush of its counter,
 which is not ordered against the waiters that the flush released. The order of
 rounds of different counters is free. A release clears the queue's waiting
 state, takes one off WAITERS and adds one to QUEUES_RELEASED.
 
-When the release buffer is full, rounds wait for space and no queue is lost.
-The buffer holds 128 queues (the ``RELEASE_DEPTH`` setting), the presented
-queue included.
+The release buffer holds 128 queues (the ``RELEASE_DEPTH`` setting), the
+presented queue included. A round waits until four entries are free, so rounds
+of fewer than four queues can leave up to three entries unused. No queue is
+lost while rounds wait.
 
 Serial arithmetic
 ~~~~~~~~~~~~~~~~~
@@ -309,6 +323,10 @@ at most 2^31-1 ahead of the counter's value when its wait is registered. The
 block flags records and waits outside this window (INC_WINDOW and
 TARGET_WINDOW). Such records are applied as given, and a wait whose target is
 already passed is registered at the counter's value, as in the header table.
+After a record of 2^31 or more on a counter with waiters, those waiters can be
+released late and in any order until the chain is next empty. Each is still
+released once, a flush releases them all, and a wait at or behind the value
+is still released at once.
 Within the window a waiter is never passed over, however many records land on
 its counter before its round is served. Registration order is kept between
 waiters registered fewer than 32,768 registrations apart. For waiters further
@@ -317,12 +335,14 @@ apart the order within a round is free.
 Latency
 ~~~~~~~
 
-A record accepted at edge t that reaches the lowest target of an armed
-counter presents its first released queue after edge t+6. This needs an empty
-release buffer and no other round or insert in progress. This holds whatever the
-length of the counter's chain of waiters. The specification's limit is eight
-cycles. Apart from held records, the block applies one record in every cycle
-on any mix of counters, 1,000 records in 1,000 cycles.
+A record accepted at edge t that reaches the lowest target of an armed counter
+presents its first released queue after edge t+6. This needs an empty release
+buffer and no other round or insert in progress. An ERROR or a FLUSH on an
+armed counter presents its first queue after edge t+6 on the same conditions.
+This holds whatever the length of the counter's chain of waiters. The
+specification's limit is eight cycles. Apart from held records, the block
+applies one record in every cycle on any mix of counters, 1,000 records in
+1,000 cycles.
 
 Register ring
 -------------
@@ -344,13 +364,13 @@ Bits     Field     Use
 A read request is the header alone. A write request is the header followed by
 the data bits 15:0 and then bits 31:16. A response is the header followed by
 two data words in the same order, which carry the read data or, for a write,
-the written data.
+the data as sent.
 
 A request with hop count 0 is addressed to this node. It is taken off the ring
 and answered by a response frame with hop count 0, the request's address and
 a status. A request with a non-zero hop count is forwarded with its hop count
 reduced by one. Responses and reserved frames are forwarded unchanged. A
-forwarded word leaves on ``ring_out_data`` one ring cycle after it arrives.
+word sampled at ring edge n leaves on ``ring_out_data`` after that edge.
 While ``ring_out_valid`` is low, ``ring_out_data`` holds the last word sent,
 or zero after a ring reset.
 The ring master keeps at most one request outstanding on the whole ring, so a
@@ -401,6 +421,8 @@ Address Name                 Access Reset        Contents
 0x0D    SCRATCH              RW     0            no function
 ======= ==================== ====== ============ ==========================================
 
+A register write is performed in the core after the ring edge that samples
+its last word, and its effect is in force before its response header leaves.
 Writing a one to an ERROR bit clears it. An event in the same cycle as the
 clearing write leaves the bit set. A write of any data to RELEASE_HIGH_WATER
 clears it, and it then follows the highest level seen after the write, one
@@ -424,7 +446,9 @@ low. In shift the macros are disabled.
 Shift edges are the test clock edges at which ``scan_en`` is sampled high,
 numbered from 0. Shift edge s clocks group s mod 4 only, so group k shifts at
 edges k, k+4, k+8 and so on. The first edge at which ``scan_en`` is sampled
-low again clocks all four groups, as does every capture edge.
+low again clocks all four groups, as does every capture edge. After power-up,
+at least one test clock edge with ``scan_en`` low comes before the first shift
+edge, because the shift phase has no reset.
 
 Resets
 ------
@@ -466,9 +490,11 @@ completes at the port and is then dropped with the rest of the block's state.
 
 A request for this node whose header is sampled from the fourth ring edge
 after ``core_rst_n`` falls, and whose last word is sampled before core edge
-257, is answered with status not ready. A request that is still open when the
-reset reaches the node is answered not ready at once. Any other request that
-overlaps the start or the end of a core reset gets either answer.
+257, is answered with status not ready. A request still open when
+``core_rst_n`` falls is answered not ready, its header leaving after the
+fourth ring edge that samples ``core_rst_n`` low, unless its normal response
+leaves first. Any other request that overlaps the start or the end of a core
+reset gets either answer.
 
 Ring reset
 ~~~~~~~~~~
@@ -477,9 +503,10 @@ A ring reset alone leaves the core running and every register unchanged. While
 the ring node is in reset it drives ``ring_out_valid`` low, from the third
 ring edge that samples ``ring_rst_n`` low, and takes nothing from the ring. A
 frame that runs across the end of a ring reset is dropped. A request in
-progress when the ring reset begins gets no response, and its write is done
-once or not at all. Edges are numbered from ring edge 0, the first rising edge
-of ``ring_clk`` at which the first synchronizer stage samples ``ring_rst_n``
+progress when the ring reset begins gets no response, or only the words of its
+response that leave before that third edge. Its write is done once or not at
+all. Edges are numbered from ring edge 0, the first rising edge of
+``ring_clk`` at which the first synchronizer stage samples ``ring_rst_n``
 high. The node's reset ends after ring edge 1, and a frame whose first word is
 presented for ring edge 2 is accepted.
 
@@ -525,7 +552,9 @@ Two WAITs for one queue                         The first registers and the seco
                                                 unless the first has been released in between.
 A register access during a core reset or clear  Status not ready, zero data, a write has no effect.
 A register write and an event on ERROR          The bit is left set.
-The release buffer full with rounds waiting     Rounds wait for space while records go on being applied. A
-                                                counter whose round cannot start waits for its turn and keeps
-                                                every update. Nothing is lost.
+The release buffer full with rounds waiting     A round waits until four entries are free, so rounds of fewer
+                                                than four queues can leave up to three entries unused. Records
+                                                go on being applied meanwhile. A counter whose round cannot
+                                                start waits for its turn and keeps every update. Nothing is
+                                                lost.
 =============================================== ==============================================================

@@ -517,12 +517,12 @@ takes effect one cycle after it reaches the core.
 Register ring and registers
 ---------------------------
 
-The ring node runs on the ring clock and forwards every word one ring cycle
-after it arrives. A request for this node crosses into the core domain as a
-toggle with qualified data, and the response returns the same way. Every
-single-bit crossing goes through ``wqs_sync``, whose first flop is
-``stage1_q``. The frame format and the register map are given in the
-Daugava-WQS interface.
+The ring node runs on the ring clock and forwards every word. A word sampled
+at ring edge n leaves on ``ring_out_data`` after that edge. A request for this
+node crosses into the core domain as a toggle with qualified data, and the
+response returns the same way. Every single-bit crossing goes through
+``wqs_sync``, whose first flop is ``stage1_q``. The frame format and the
+register map are given in the Daugava-WQS interface.
 
 ========================= ========================== ==========================================
 Signal                    Direction                  Synchronizer
@@ -551,7 +551,9 @@ waiting for one.
 ``core_busy`` is a register of the core reset or the clear, one core cycle
 behind them. A request that finds it set is answered not ready by the node
 itself, two ring cycles after its last word. A request caught in flight by a
-core reset is answered not ready at once. A served request is answered five
+core reset is answered not ready, its header leaving after the fourth ring
+edge that samples ``core_rst_n`` low, unless its normal response leaves
+first. A served request is answered five
 ring edges after its last word, measured the same over 40 phases of the two
 clocks, and six when the response toggle misses its first ring edge.
 
@@ -604,13 +606,15 @@ In capture, the ring and scan ports cannot meet their 4 ns budget against the
 samples its inputs on each one. The tester therefore changes the ring inputs,
 the reset pins and the scan inputs only with the test clock stopped, after its
 last rising edge and at least four test clocks (10 ns) before the next, and
-holds them through every edge of a burst. It strobes the ring outputs and
-``scan_out`` only with the clock stopped, at least four test clocks after the
-last rising edge. Under these rules no edge falls inside the four test clocks
-that a port is given, so the ports are timed with a multicycle of four test
-clocks. ``checks/capture_protocol.sh`` asserts the rules at the ports in a
-capture simulation, and the integration notes list every exception with what
-covers it.
+holds them through every edge of a burst. ``scan_en`` changes only while the
+tester holds the test clock low, at least four test clocks (10 ns) before the
+next rising edge. The tester strobes the ring outputs and ``scan_out`` only with the
+clock stopped, at least four test clocks after the last rising edge. Under
+these rules no edge falls inside the four test clocks that a port is given, so
+the ports are timed with a multicycle of four test clocks.
+``checks/capture_protocol.sh`` asserts the rules at the ports in a capture
+simulation, and the integration notes list every exception with what covers
+it.
 
 The group gates are ``u_clocks/u_group_gate_0`` to ``u_group_gate_3``, with
 the kit cell ``u_icg`` inside and the shift clocks defined on its ``GCLK``
@@ -656,13 +660,18 @@ unit has the clock pin of its flop or gate moved to the new group gate's
 output. Macros and the ungated flops are not moved.
 
 Each group is walked as a serpentine over horizontal bands and cut into four
-chains of equal length. No chain crosses groups, so no lockup latch is
-needed. A flop's scan input takes the QN net of the flop before it, and
-every scan flop inverts, so with L flops in a chain ``scan_out[i]`` gives the
-``scan_in[i]`` bit of shift cycle t - L + 1, inverted when L is odd. An
-inverter added on a chain net by repair adds one more inversion.
-``scan_out[i]`` comes from an AND gate with ``test_mode`` placed at the pin,
-so it is low in func.
+chains of equal length, and no chain crosses groups. The ring node's flops
+come first in group 0, on their own clock branch below the ring clock mux.
+Where a group 0 chain passes from the ring node's flops into the core's, a
+lockup latch (``u_scan_lockup_<chain>``) is placed, open while the ring clock
+is low, so the core flop still takes the old bit when its edge comes later
+than the ring node's. The latch adds no shift cycle, and the block's sign-off
+configuration allows it by name. A flop's scan input takes the QN net of the
+flop before it, and every scan flop inverts, so with L flops in a chain
+``scan_out[i]`` gives the ``scan_in[i]`` bit of shift cycle t - L + 1,
+inverted when L is odd. An inverter added on a chain net by repair adds one
+more inversion. ``scan_out[i]`` comes from an AND gate with ``test_mode``
+placed at the pin, so it is low in func.
 
 Resets and clear
 ~~~~~~~~~~~~~~~~
