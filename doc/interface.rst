@@ -182,8 +182,11 @@ held in the input buffer, together with the records behind it, in three cases.
   would carry the counter's value 2^31 or more past the base, until the
   counter has released every reached waiter and is armed or idle again. The
   base is the lowest target of the chain when the round was raised, or the
-  value that the insert read. Every reached waiter has a target at or above
-  the base, so none of them can be passed over.
+  value that the insert read. An ERROR or a FLUSH can raise the round of an
+  armed counter below its lowest target, so such a round takes the value
+  before the record as its base, or the value after it for an increment of
+  2^31 or more. Every reached waiter has a target at or above the base, so
+  none of them can be passed over.
 * A record is held for one cycle when its lane is given to a counter
   write-back or an insert read that has waited eight cycles.
 * An error record or a flush on a counter that is armed or pending is held

@@ -239,11 +239,12 @@ Inserts and holds
 The counter unit has one insert register and takes about one insert in four
 cycles. An insert on a busy counter is attached to its entry and is sent after
 the rounds of that counter. An insert on a counter waiting for its write-back
-waits until it is written. Otherwise the insert takes an entry and reads the
-counter word in a free read cycle of its lane, reserving the lane after eight
-cycles. A pending counter taken by an insert keeps its round first. A wait
-that is attached while a flush runs is inserted after the flush rounds end,
-so it survives.
+waits until it is written, and one on a counter whose word is still being read
+for a pending fetch waits for the read. Otherwise the insert takes an entry
+and reads the counter word in a free read cycle of its lane, reserving the
+lane after eight cycles. A pending counter taken by an insert keeps its round
+first. A wait that is attached while a flush runs is inserted after the flush
+rounds end, so it survives.
 
 The window and the reached-at-registration check use the value at which the
 insert joins the table, the word read or the entry's latest value when it is
@@ -261,8 +262,11 @@ the record keeps its credit. There are three holds.
 #. A record on a busy or pending counter whose sum would be 2^31 or more past
    the base is held until the counter is neither busy nor pending. The base is
    the lowest target when the round was claimed, or for an insert the value
-   read when it took its entry. Every reached waiter has a target at or above
-   the base, so none can be passed over.
+   read when it took its entry. An ERROR or a FLUSH can claim an armed
+   counter's round below the lowest target, so its base is the value before
+   the record, or the sum for an increment of 2^31 or more, and the base never
+   lies ahead of the value. Every reached waiter has a target at or above the
+   base, so none can be passed over.
 #. An ERROR or a FLUSH on an armed or pending counter is held while the table
    is full, until an entry frees.
 #. A record is held for the one cycle in which its lane is reserved for a
@@ -312,18 +316,20 @@ overflow m[19:9]    zero
 
 The fill mask and the link of F are copies kept in the head row, so an insert
 needs no pool read. F exists only when the head is full. A removed waiter is
-written back with its valid bit cleared and its payload kept, and a cleared
-row of zeros is an empty head.
+written back with its valid bit cleared and the round's value in place of its
+target, and a cleared row of zeros is an empty head.
 
 An insert touches at most the head row and one pool row. While the head has a
 free slot, the new waiter takes the lowest one. When the head is full, a new
-waiter that is lower than the head's highest, by target and then by stamp,
-takes its place, and the displaced waiter leaves the head. Among waiters with
-equal targets the newest, with the largest stamp, is displaced. The waiter
-that leaves goes into the lowest free slot of F, or, when F is full or absent,
-into slot 0 of a new row that is linked in front of the old F. The head is
-rewritten with its new metadata, and the insert returns the chain's lowest
-target at E5.
+waiter that is lower than the head's highest takes its place, and the
+displaced waiter leaves the head. Here, and for the lowest target that a
+request returns, a target that the request's value reaches is lower than one
+that it does not reach, and otherwise the order is by target and then by
+stamp. Among waiters with equal targets the newest, with the largest stamp, is
+displaced. The waiter that leaves goes into the lowest free slot of F, or,
+when F is full or absent, into slot 0 of a new row that is linked in front of
+the old F. The head is rewritten with its new metadata, and the insert returns
+the chain's lowest target at E5.
 
 Row pipeline
 ~~~~~~~~~~~~
@@ -332,8 +338,9 @@ Row pipeline
 Edge  Wakeup engine
 ===== ========================================================================================
 E3    request accepted, head row read at the request's counter
-E4    head row registered with the release mask, the cause of each slot, and pairwise order
-      bits (stamp order for the release sort, target then stamp for the lowest and highest)
+E4    head row registered with the release mask, the cause of each slot, whether the value
+      reaches each target, and pairwise order bits (stamp order for the release sort, target
+      then stamp for the lowest and highest)
 E5    release writes driven from the E4 registers into the release buffer and the queue-state
       write queues, survivors or the insert result written to the head row, an insert's pool
       write, return registered when no refill is needed
@@ -359,11 +366,13 @@ target once the head is rewritten. Refill jobs (counter and table entry) are
 queued eight deep and served one at a time.
 
 #. The head row is read again for its survivors, F, the fill mask and the
-   row after F. The target and stamp of head slot 0, which held a live
-   waiter, become the key base.
-#. The four best waiters of the head survivors and every overflow row are
-   kept. The key is the valid bit, then (target - base) XOR 2^31, then
-   (stamp - base) XOR 2^15, compared unsigned, with ties broken by position.
+   row after F. Every released slot holds the round's value, which becomes
+   the key base with the stamp of the first released slot.
+#. The head survivors are kept, and the free slots take the best waiters of
+   the overflow rows. The key is the valid bit, then (target - base - 1) XOR
+   2^31, then (stamp - base) XOR 2^15, compared unsigned, with ties broken by
+   position, so reached targets come first. A survivor is never ranked behind
+   an overflow waiter, because it would have no row to go back to.
    The engine walks F, R2 and the rest, one row every four cycles (capture,
    key subtraction, compare, rank and select), and issues the next read with
    the merge.
@@ -371,9 +380,10 @@ queued eight deep and served one at a time.
    invalid. A hole in R2 or a later row is filled from a waiter of F, or of R2
    once F is empty, and the donor slot is written invalid. A waiter pulled from
    R2 once F is empty leaves its slot invalid, and R2 becomes F.
-#. The head row is written with the four best waiters and its new metadata.
+#. The head row is written with the kept waiters and its new metadata.
    F is freed if it is empty, and R2 then becomes F.
-#. The return gives the new lowest target, or that the chain is empty.
+#. The return gives the target of the head waiter with the lowest key, or
+   that the chain is empty.
 
 A job takes about twelve cycles, four per overflow row and up to eight edit
 writes, and longer while inserts take the pool port. A counter with 1,024
@@ -435,10 +445,12 @@ Serial arithmetic
 
 A target is reached when (value - target) mod 2^32 is below 2^31. Targets,
 lowest targets and stamps are compared in this serial arithmetic everywhere.
-The wakeup engine orders a row's waiters by keys taken relative to a base
-waiter and offset by half the range, which gives the same order inside the
-windows. Outside them the order within a round is free, but no queue is lost
-or released twice.
+The wakeup engine orders waiters from the value of the request or round,
+reached targets first and then by target and stamp. This is the serial order
+inside the windows, and it needs no order between two targets 2^31 or more
+apart, which have none. Outside the windows the order within a round is free,
+but no queue is lost or released twice, and a waiter registered at the value
+is released at once.
 
 The comparison is only sound while every unreached target lies less than
 2^31 ahead of the value. Increments below 2^31 and targets at most 2^31 - 1

@@ -343,6 +343,17 @@ module wqs_counter
   assign word_sum = word_value + record_step;
   assign word_reached = passes(word_value, record_step, record_upper);
 
+  // an error or a flush can claim short of the lowest target, where a base ahead of the value would hold
+  // every later record, so it takes the value before the record, or the sum for an increment of 2^31 or
+  // more. the selects settle before the macro word, which keeps the target compare off this path
+  logic base_at_value;
+  logic base_at_sum;
+  logic [31:0] claim_base;
+
+  assign base_at_value = record_flush_op & ~record_pending & ~record_step[31];
+  assign base_at_sum = record_flush_op & ~record_pending & record_step[31];
+  assign claim_base = base_at_sum ? word_sum : (base_at_value ? word_value : record_upper);
+
   // holds, then the outcome
   logic window_hold;
   logic entry_hold;
@@ -435,7 +446,8 @@ module wqs_counter
   assign insert_hit_vector = match_vector(entry_valid, entry_counter, insert_counter);
   assign insert_hit = insert_hit_vector != '0;
   assign insert_hit_entry = first_index(insert_hit_vector);
-  assign attach = insert_valid & ~insert_attached & insert_hit & ~writeback_ready[insert_hit_entry];
+  // an entry whose word read is in progress has no value yet, so the insert attaches a cycle later
+  assign attach = insert_valid & ~insert_attached & insert_hit & ~writeback_ready[insert_hit_entry] & ~entry_reading[insert_hit_entry];
 
   // wait while the record at E2 may claim the counter, or its change still sits in the sum register
   assign insert_settled = ~(record_valid & (record_counter == insert_counter)) & ~(sum_event[insert_counter[0]] & (sum_address[insert_counter[0]] == insert_counter[7:1]));
@@ -789,7 +801,7 @@ module wqs_counter
       end
       if (claim_data[e]) begin
         entry_counter[e] <= record_counter;
-        entry_base[e] <= record_upper;
+        entry_base[e] <= claim_base;
         entry_latest[e] <= word_sum;
       end
       if (lookup_done[e]) begin

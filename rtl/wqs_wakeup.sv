@@ -127,6 +127,9 @@ module wqs_wakeup
   logic [3:0] e4_key_order [4];
   logic [3:0] e4_stamp_order [4];
   logic [3:0] e4_new_ahead;
+  logic [31:0] e4_value;
+  logic [3:0] e4_reached;
+  logic e4_new_reached;
 
   // refill engine
   logic job_valid;
@@ -255,6 +258,9 @@ module wqs_wakeup
         e4_stamp_order[i] <= stamp_order[i];
       end
       e4_new_ahead <= new_ahead;
+      e4_value <= e3_value;
+      e4_reached <= row_reached;
+      e4_new_reached <= reached(e3_value, e3_target);
     end
   end
 
@@ -340,6 +346,20 @@ module wqs_wakeup
   assign qs_rel_queue = rel_wr_queue;
   assign qs_rel_counter = e4_counter;
 
+  // targets 2^31 or more apart have no serial order, so the row is ordered from the request's
+  // value, reached waiters first and then each group by target and stamp
+  logic [3:0] value_ahead [4];
+  logic [3:0] new_first;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        value_ahead[i][j] = (e4_reached[i] != e4_reached[j]) ? e4_reached[i] : key_ahead[i][j];
+      end
+      new_first[i] = (e4_new_reached != e4_reached[i]) ? e4_new_reached : e4_new_ahead[i];
+    end
+  end
+
   // survivors and the lowest and highest waiters
   logic [3:0] keep;
   logic [3:0] lowest;
@@ -358,16 +378,16 @@ module wqs_wakeup
       highest[s] = 1'b1;
       for (int j = 0; j < 4; j++) begin
         if (j != s) begin
-          lowest[s] = lowest[s] & (~keep[j] | key_ahead[s][j]);
-          highest[s] = highest[s] & key_ahead[j][s];
+          lowest[s] = lowest[s] & (~keep[j] | value_ahead[s][j]);
+          highest[s] = highest[s] & value_ahead[j][s];
         end
       end
       if (lowest[s]) begin
         lowest_target = lowest_target | e4_row[s].target;
       end
     end
-    new_lowest = (keep == '0) | ((lowest & e4_new_ahead) != '0);
-    displace = (highest & e4_new_ahead) != '0;
+    new_lowest = (keep == '0) | ((lowest & new_first) != '0);
+    displace = (highest & new_first) != '0;
   end
 
   // insert placement
@@ -441,9 +461,11 @@ module wqs_wakeup
     slot_t pool_word;
 
     always_comb begin
+      // a released slot keeps the round's value, the refill orders the chain from it
       head_word = e4_row[k];
       if (e4_release[k]) begin
         head_word.valid = 1'b0;
+        head_word.target = e4_value;
       end
       if (e4_insert & !head_full & (free_slot == 2'(k))) begin
         head_word = new_waiter;

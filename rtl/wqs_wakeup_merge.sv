@@ -12,6 +12,7 @@ module wqs_wakeup_merge (
 
   output logic [15:0] compare,
   input  logic [15:0] compare_q,
+  output logic [3:0] first_below,
   output logic [15:0] order,
   input  logic [15:0] order_q,
 
@@ -42,12 +43,24 @@ module wqs_wakeup_merge (
     assign slot[4 + k] = 2'(k);
   end
 
+  localparam logic [1:0] ORIGIN_HEAD = 2'd3;
+
+  // a kept head waiter is never pushed out, because it has no row to go back to
+  logic [3:0] head_kept;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_kept
+    assign head_kept[k] = candidate_word[k][63] & (candidate_origin[k] == ORIGIN_HEAD);
+  end
+
   // candidates are sorted, so only row slots need comparing
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int j = 0; j < 4; j++) begin
-        compare[4 * c + j] = key[4 + j] < key[c];
+        compare[4 * c + j] = (key[4 + j] < key[c]) & ~head_kept[c];
       end
+    end
+    for (int j = 0; j < 4; j++) begin
+      first_below[j] = key[4 + j] < key[0];
     end
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin

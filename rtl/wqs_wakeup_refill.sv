@@ -55,12 +55,13 @@ module wqs_wakeup_refill
   localparam logic [1:0] ORIGIN_LATER = 2'd2;
   localparam logic [1:0] ORIGIN_HEAD = 2'd3;
 
-  // invalid slots sort last, the offsets keep the serial order around the base
+  // invalid slots sort last, and the target offset is taken from one past the base, which is the
+  // round's value, so reached targets sort first and a target 2^31 ahead sorts last
   function automatic logic [48:0] order_key(input logic valid, input logic [31:0] target, input logic [15:0] stamp,
                                             input logic [31:0] base_target, input logic [15:0] base_stamp);
     logic [31:0] target_offset;
     logic [15:0] stamp_offset;
-    target_offset = target - base_target;
+    target_offset = target + ~base_target;
     stamp_offset = stamp - base_stamp;
     return {~valid, ~target_offset[31], target_offset[30:0], ~stamp_offset[15], stamp_offset[14:0]};
   endfunction
@@ -122,6 +123,9 @@ module wqs_wakeup_refill
   logic [15:0] compare_q;
   logic [15:0] order;
   logic [15:0] order_q;
+  logic [3:0] first_below;
+  logic [3:0] first_below_q;
+  logic pool_first_q;
 
   wqs_wakeup_merge u_merge (
     .candidate_word   (candidate_word_q),
@@ -135,6 +139,7 @@ module wqs_wakeup_refill
     .row_addr         (row_addr_q),
     .compare          (compare),
     .compare_q        (compare_q),
+    .first_below      (first_below),
     .order            (order),
     .order_q          (order_q),
     .merged_word      (merged_word),
@@ -151,11 +156,18 @@ module wqs_wakeup_refill
 
   logic [7:0] head_fill_row;
   logic [3:0] head_fill_mask;
+  logic [3:0] released;
+  logic [1:0] base_slot;
   logic [7:0] pool_link;
   logic pool_link_valid;
   logic [3:0][48:0] row_key;
 
+  // a released slot holds the round's value, which becomes the key base
   always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      released[s] = ~head_rdata[s].valid;
+    end
+    base_slot = first_set(released);
     head_fill_row = {head_rdata[1].meta[2:0], head_rdata[0].meta};
     head_fill_mask = {head_rdata[2].meta[1:0], head_rdata[1].meta[4:3]};
     pool_link = {pool_rdata[1].meta[2:0], pool_rdata[0].meta};
@@ -293,9 +305,23 @@ module wqs_wakeup_refill
     endcase
   end
 
+  // the lowest target of the new head, which is a pool waiter when one sorts ahead of the kept head
+  // waiters
+  logic first_kept;
+  logic [3:0] pool_candidate;
+  logic [1:0] pool_slot;
+
+  always_comb begin
+    first_kept = candidate_valid[0] & (candidate_origin_q[0] == ORIGIN_HEAD);
+    for (int c = 0; c < 4; c++) begin
+      pool_candidate[c] = candidate_valid[c] & (candidate_origin_q[c] != ORIGIN_HEAD);
+    end
+    pool_slot = pool_first_q ? first_set(pool_candidate) : 2'd0;
+  end
+
   assign ret_entry = entry_q;
   assign ret_empty = ~candidate_word_q[0][63];
-  assign ret_lowest = candidate_word_q[0][52:21];
+  assign ret_lowest = candidate_word_q[pool_slot][52:21];
 
   // sequence
   state_t edit_state;
@@ -396,8 +422,9 @@ module wqs_wakeup_refill
   // walk and edits
   always_ff @(posedge clk) begin
     if (state_q == STATE_HEAD_CAPTURE) begin
-      base_target_q <= head_rdata[0].target;
-      base_stamp_q <= head_rdata[0].stamp;
+      base_target_q <= head_rdata[base_slot].target;
+      base_stamp_q <= head_rdata[base_slot].stamp;
+      pool_first_q <= 1'b0;
       row_word_q <= head_rdata;
       row_origin_q <= ORIGIN_HEAD;
       row_addr_q <= counter_q;
@@ -443,9 +470,13 @@ module wqs_wakeup_refill
     if (state_q == STATE_COMPARE) begin
       compare_q <= compare;
       order_q <= order;
+      first_below_q <= first_below;
     end
 
     if (state_q == STATE_MERGE) begin
+      if ((row_origin_q != ORIGIN_HEAD) && first_kept && (first_below_q != '0)) begin
+        pool_first_q <= 1'b1;
+      end
       candidate_word_q <= merged_word;
       candidate_key_q <= merged_key;
       candidate_origin_q <= merged_origin;

@@ -71,6 +71,7 @@ package daugava_model;
     bit waiter_unordered[QUEUES];
     bit waiter_counted[QUEUES];
     longint presented_at[QUEUES];
+    logic [1:0] presented_cause[QUEUES];
 
     logic [31:0] value[COUNTERS];
     longint last_record[COUNTERS];
@@ -181,6 +182,7 @@ package daugava_model;
         waiter_unordered[q] = 0;
         waiter_counted[q] = 0;
         presented_at[q] = -1;
+        presented_cause[q] = '0;
       end
       for (int c = 0; c < COUNTERS; c++) begin
         value[c] = '0;
@@ -487,6 +489,7 @@ package daugava_model;
       check_order(q);
       presented_count++;
       presented_at[q] = now;
+      presented_cause[q] = cause;
       if (waiter_counted[q]) begin
         releasable--;
       end

@@ -921,6 +921,49 @@ module daugava_wqs_tb;
 
   // runs
 
+  // a wait at or behind the value must be released at once, whatever else waits on the counter
+  task automatic released_at_once(input int queue, input int counter, input logic [31:0] target);
+    int waited;
+    post_wait(queue, counter, target);
+    waited = 0;
+    while (model.waiting[queue] == 0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    waited = 0;
+    while (model.waiting[queue] && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.waiting[queue]) begin
+      fail($sformatf("queue %0d with target value - %0d not released within 100 cycles, beside a waiter 2^31 ahead",
+                     queue, model.value[counter] - target));
+    end else if (model.presented_cause[queue] != CAUSE_REACHED) begin
+      fail($sformatf("queue %0d with target value - %0d released with cause %0d", queue, model.value[counter] - target,
+                     model.presented_cause[queue]));
+    end
+  endtask
+
+  task automatic wait_beside_far_target();
+    logic [31:0] base;
+    logic [31:0] behind[3] = '{32'd0, 32'd1, 32'd1000};
+
+    // a waiter exactly 2^31 ahead, then a wait at, one behind or 1,000 behind the value
+    ready_mode = READY_ALWAYS;
+    foreach (behind[i]) begin
+      base = model.value[23];
+      post_wait(701, 23, base + 32'h8000_0000);
+      drain();
+      wait_cycles(20);
+      released_at_once(901 + i, 23, base - behind[i]);
+      settle();
+      if (!model.waiting[701]) fail("queue 701 with target 2^31 ahead released without a record");
+      send(23, 32'd0, OP_FLUSH);
+      settle();
+    end
+    check_registers();
+  endtask
+
   task automatic run_basic();
     int queue;
     int counter;
@@ -1108,6 +1151,7 @@ module daugava_wqs_tb;
     set_control(32'hFFFF_FFFF);
     settle();
     check_registers();
+    wait_beside_far_target();
   endtask
 
   task automatic measure(input string what, inout int worst);
@@ -1342,6 +1386,45 @@ module daugava_wqs_tb;
     check_registers();
   endtask
 
+  // a wait on counter 208 while its pending round fetches the word, the table full of rounds of
+  // twelve other counters whose values lie above the wait's target
+  task automatic wait_during_fetch(input int offset);
+    logic [31:0] base;
+    logic [31:0] step;
+    int other;
+
+    base = model.value[208];
+    for (int i = 0; i < 12; i++) begin
+      other = 160 + 2 * i;
+      step = base + 32'h100 - model.value[other];
+      if (step != 32'd0 && !step[31]) send(other, step);
+    end
+    settle();
+    for (int i = 0; i < 4; i++) begin
+      post_wait(900 + i, 208, base + 32'(i + 1));
+    end
+    for (int i = 0; i < 12; i++) begin
+      post_wait(920 + i, 160 + 2 * i, model.value[160 + 2 * i] + 32'd1);
+    end
+    settle();
+
+    // records on the twelve at edges E to E+11, the add on 208 at E+12, the wait at E+12+offset
+    for (int i = 0; i < 12; i++) begin
+      send(160 + 2 * i, 32'd1);
+    end
+    send(208, 32'd2);
+    wait_cycles(12 + offset);
+    post_wait(910, 208, base + 32'd9);
+    settle();
+    if (!model.waiting[910]) begin
+      fail($sformatf("queue 910 released with counter 208 %0d below its target, the wait joined during the word read (offset %0d)",
+                     base + 32'd9 - model.value[208], offset));
+    end
+    send(208, 32'd7);
+    settle();
+    if (model.waiting[910]) fail($sformatf("queue 910 not released at its target, offset %0d", offset));
+  endtask
+
   task automatic run_lane();
     int counter;
     longint start_cycle;
@@ -1412,6 +1495,10 @@ module daugava_wqs_tb;
     send(104, 32'd1);
     settle();
     check_registers();
+    for (int offset = -4; offset <= 6; offset++) begin
+      wait_during_fetch(offset);
+    end
+    check_registers();
   endtask
 
   task automatic run_pool();
@@ -1461,6 +1548,111 @@ module daugava_wqs_tb;
     end
     figure("intake_longest_wait_cycles", longest_intake);
     figure("pool_walk_cycles", longest_walk);
+  endtask
+
+  // no record held, every credit back soon after the last record
+  task automatic expect_credits_back(input string what);
+    while (cpl_fifo.size() > 0) @(posedge core_clk);
+    wait_cycles(16);
+    if (credits_held != CREDITS) begin
+      fail($sformatf("%s: %0d of %0d credits back 16 cycles after the last record, a record is held", what, credits_held, CREDITS));
+    end
+  endtask
+
+  // waiters from first_target above the value, then an error or flush record, an add of one on the same
+  // counter and a record on the next one on consecutive edges
+  task automatic add_behind(input int counter, input int waiters, input int first_queue, input int first_target,
+                            input logic [1:0] op, input logic [31:0] increment, input int other_queue, input string what);
+    logic [31:0] base;
+
+    base = model.value[counter];
+    for (int i = 0; i < waiters; i++) begin
+      post_wait(first_queue + i, counter, base + 32'(first_target + i));
+    end
+    post_wait(other_queue, counter + 1, model.value[counter + 1] + 32'd1);
+    settle();
+    send(counter, increment, op);
+    send(counter, 32'd1);
+    send(counter + 1, 32'd1);
+    expect_credits_back(what);
+  endtask
+
+  task automatic error_after_flush();
+    logic [31:0] base;
+    int command_count;
+    int late_count;
+
+    // a flush and an error record on consecutive edges, 24 waiters in the head and five pool rows
+    ready_mode = READY_ALWAYS;
+    base = model.value[62];
+    for (int i = 0; i < 24; i++) begin
+      post_wait(600 + i, 62, base + 32'(100 + i));
+    end
+    post_wait(630, 63, model.value[63] + 32'd1);
+    settle();
+    send(62, 32'd0, OP_FLUSH);
+    send(62, 32'd0, OP_ERROR);
+    send(63, 32'd1);
+    expect_credits_back("error record on the edge after a flush");
+    settle();
+
+    // only the round already in flight when the error record lands keeps the command cause
+    command_count = 0;
+    late_count = 0;
+    for (int i = 0; i < 24; i++) begin
+      if (model.waiting[600 + i]) begin
+        fail($sformatf("queue %0d not flushed", 600 + i));
+      end else if (model.presented_cause[600 + i] == CAUSE_COMMAND) begin
+        command_count++;
+        if (i >= 4) late_count++;
+      end else if (model.presented_cause[600 + i] != CAUSE_ERROR) begin
+        fail($sformatf("queue %0d flushed with cause %0d, expected error", 600 + i, model.presented_cause[600 + i]));
+      end
+    end
+    if (command_count > 4 || late_count > 0) begin
+      fail($sformatf("%0d of 24 queues flushed with cause command, %0d of them above the first round, error takes precedence",
+                     command_count, late_count));
+    end
+
+    // an add behind an error record whose increment reaches no waiter, and behind a flush of 400 waiters
+    add_behind(66, 8, 640, 100, OP_ERROR, 32'd5, 650, "add on the edge after an error record");
+    settle();
+    add_behind(64, 400, 624, 10, OP_FLUSH, 32'd0, 600, "add on the edge after a flush of 400 waiters");
+    settle(40000);
+    check_registers();
+  endtask
+
+  task automatic flush_wide_chain();
+    logic [31:0] base;
+
+    // queue 400 may still wait on counter 55 from the flushes with the buffer full
+    ready_mode = READY_ALWAYS;
+    send(55, 32'd0, OP_FLUSH);
+    settle();
+
+    // targets more than 2^31 apart in one chain, then a flush
+    base = model.value[14];
+    post_wait(400, 14, base + 32'h1000_0000);
+    post_wait(401, 14, base + 32'h2000_0000);
+    for (int i = 0; i < 6; i++) begin
+      post_wait(450 + i, 14, base + 32'h7000_0000 + 32'(i));
+    end
+    settle();
+    send(14, 32'hA000_0000);
+    settle();
+    post_wait(499, 14, base + 32'hA000_0001);
+    settle();
+    send(14, 32'd1);
+    settle();
+    send(14, 32'd0, OP_FLUSH);
+    settle();
+    foreach (model.waiting[q]) begin
+      if (model.waiting[q] && model.waiter_counter[q] == 8'd14) begin
+        fail($sformatf("queue %0d (target base + %h) still waiting after a flush of counter 14, whose targets span 2^31",
+                       q, model.waiter_target[q] - base));
+      end
+    end
+    check_registers();
   endtask
 
   task automatic run_flush();
@@ -1535,6 +1727,8 @@ module daugava_wqs_tb;
     send(61, 32'd0, OP_FLUSH);
     settle();
     check_registers();
+    error_after_flush();
+    flush_wide_chain();
   endtask
 
   task automatic run_reset();
