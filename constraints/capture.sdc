@@ -38,9 +38,10 @@ set_input_delay {*}$test_reference -min 0 [get_ports rel_ready]
 # scan enable
 # scan_en is left free here, so that its change between shift and capture is timed, to the SE pins, the clock
 # gates and the macros. the tester changes it only with the test clock stopped low, four test clocks before the
-# next edge, so it is bounded to one test clock and its hold check is void. the capture edges themselves come
-# with scan_en low. checks/capture_protocol.sh asserts the stopped clock at the port
-set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en]
+# next edge, so it is bounded to those four test clocks and its hold check is void. its tree is built for slew
+# alone and reached the SE pins at 2.8 ns on run R32, beyond one test clock. the capture edges themselves come
+# with scan_en low. checks/capture_protocol.sh asserts the stopped clock and the four test clocks at the port
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # scan inputs

@@ -186,8 +186,8 @@ Ports                           Dir func             capture          shift
 ``core_rst_n``, ``ring_rst_n``  in  asynchronous,    2,500 ps bound,  held high
                                     1,176 ps bound   no hold check
 ``test_mode``                   in  static           static           static
-``scan_en``                     in  static           2,500 ps bound,  static
-                                                     no hold check
+``scan_en``                     in  static           10 ns bound, no  static
+                                                     hold check
 =============================== === ================ ================ =================
 
 The budgets of ``desc_ready``, ``cpl_credit`` and ``rel_ready`` are set in
@@ -200,9 +200,9 @@ buffers that delay it for shift hold, and ``scan_en`` at 0 leaves that pin
 unselected. In func and capture the scan inputs are therefore bounded the
 same way and must be held still. In capture the resets bypass their
 synchronizers and are bounded to one test clock, because the tester changes
-them only with the test clock stopped. ``scan_en`` is bounded the same way in
-capture, where it is left free so that its change between shift and capture
-is timed.
+them only with the test clock stopped. ``scan_en`` is left free in capture, so
+that its change between shift and capture is timed, and is bounded to the four
+test clocks (10 ns) that the tester gives it.
 
 Timing model against the block
 ------------------------------
@@ -423,7 +423,7 @@ func    resets: 1,176 ps bound, no hold check  asynchronous, reach only two-    
                                                                                 first edge)
 capture ``test_mode`` at 1                     capture                          func and shift timed as modes of
                                                                                 their own by ``signoff``
-capture ``scan_en``: 2,500 ps bound, no hold   changed with the clock stopped,  ``checks/capture_protocol.sh`` A1
+capture ``scan_en``: 10 ns bound, no hold      changed with the clock stopped,  ``checks/capture_protocol.sh`` A1
         check                                  10 ns before the next edge       and its early scan variant
 capture ``scan_in*``: 2,500 ps bound, no       reaches only the SI pin of its   ``checks/scan_balance.py``,
         hold check                             chain's first flop, changed      ``checks/capture_protocol.sh`` A1

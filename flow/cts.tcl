@@ -113,13 +113,38 @@ foreach inst [$block getInsts] {
 }
 
 # sinks are lists of an input pin and its location. they are halved across the longer side of their box
-# until a part holds at most limit sinks and spans at most span dbu in x plus y
+# until a part holds at most limit sinks and spans at most span dbu in x plus y. a part with a span, a leaf,
+# also has its middle, where its driver is placed, outside every macro. a driver placed on a macro is
+# legalized to its edge: on run R29 a
+# gate clone whose flops lay on both sides of a pool macro stood 21 um from one of them, whose clock pin had
+# 68 ps of slew at TT against the limit of 60
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc split_sinks {sinks limit {span 1e12}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width + $height <= $span
+                                && ($span >= 1e12 || ![on_macro $middle_x $middle_y]))} {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
@@ -378,14 +403,16 @@ foreach inst $tree_buffers {
   }
 }
 
-proc nearest_source {x y target candidates} {
+# a net takes at most two macro buffers. on run R29 four hung on group gate 2's output net, and the inputs
+# of two of them had 0.326 and 0.324 ns of slew at SS against a limit of 0.32
+proc nearest_source {x y target candidates taken} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   set best_cost 1e12
   foreach candidate $candidates {
     lassign $candidate net latency cx cy
     set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
-    if {$distance > 60.0} {
+    if {$distance > 60.0 || ([dict exists $taken $net] && [dict get $taken $net] >= 2)} {
       continue
     }
     set cost [expr {abs($latency - $target) + 0.2 * $distance}]
@@ -422,12 +449,14 @@ foreach macro_name [lsort -unique [lmap pair $macro_pins {[[lindex $pair 0] getI
 }
 
 foreach pass {1 2} {
+  set taken {}
   dict for {inst macro} $macros {
     lassign $macro buffer pin x y delay
-    set best [nearest_source $x $y [expr {$register_mean - $macro_lead - $delay}] $candidates]
+    set best [nearest_source $x $y [expr {$register_mean - $macro_lead - $delay}] $candidates $taken]
     if {$best eq ""} {
       error "no clock net within 60 um of [$inst getName]"
     }
+    dict incr taken [lindex $best 0]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [lindex $best 0]
     dict set macros $inst [list $buffer $pin $x $y $delay [lindex $best 1]]

@@ -20,6 +20,9 @@ switch $corners {
   }
   fast {
     repair_design
+    # hold from the functional inputs is left to the ECO stage, as in global route. on run R33 this repair
+    # put eight buffers on rel_ready against a budget counted from the placement estimate
+    set_false_path -hold -from [get_ports {desc_valid desc_header* cpl_valid cpl_record* rel_ready}]
     unset_dont_use {HB*xp67_ASAP7_75t_L}
     repair_timing -hold -hold_margin 10 -allow_setup_violations -max_utilization 65
     set_dont_use {HB*xp67_ASAP7_75t_L}

@@ -49,8 +49,10 @@ report_modes 5_route.odb 5_3_eco_before
 # sign-off did: on run R15 the flow read +6.4 ps of setup where sign-off read -21.4 ps on rel_ready, 28 ps apart
 CORNERS=slow SPEF=5_3_eco_before_func_slow.spef session eco.tcl 5_route.odb 5_3_eco_swaps.log
 
-# hold, slew and capacitance at FF under func, new cells legalized and their nets unwired
-CORNERS=fast SPEF=5_3_eco_before_func_slow.spef STAGE_OUT=5_3_eco_placed.odb \
+# hold, slew and capacitance under func, new cells legalized and their nets unwired. both corners are loaded,
+# so that the hold buffers keep setup at SS. on run R29 this repair at FF alone put buffers on rel_ready's
+# paths and took setup from -31.3 to -106.8 ps; with both loaded (run R31) setup ended at +1.5 ps
+CORNERS="slow fast" SPEF=5_3_eco_before_func_slow.spef STAGE_OUT=5_3_eco_placed.odb \
   session eco_repair.tcl 5_3_eco_swapped.odb 5_3_eco_repair.log
 
 # detailed route
@@ -76,10 +78,18 @@ route 5_3_eco_placed.odb 5_3_eco_route
 # slack after the edits in every mode
 report_modes 5_3_eco.odb 5_3_eco_after
 
-# another round of repair on the routed database, under one mode's constraints at one corner
+# another round of repair on the routed database, under one mode's constraints. a hold round under func
+# loads both corners, as the first repair does, and one under a test mode keeps off the nets of func's
+# near-critical setup paths
 repair_round() {
-  local mode=$1 corner=$2
-  CORNERS=$corner SDC_FILE=$FLOW_DIR/../constraints/$mode.sdc SPEF=5_3_eco_after_func_slow.spef \
+  local mode=$1 corner=$2 corners=$2 protected=""
+  if [ "$corner" = fast ] && [ "$mode" = func ]; then
+    corners="slow fast"
+  elif [ "$corner" = fast ]; then
+    protected=5_3_eco_after_func_slow_critical_nets.txt
+    [ -s $protected ] || { echo "eco: no list of func's critical nets"; return 1; }
+  fi
+  CORNERS="$corners" PROTECTED_NETS=$protected SDC_FILE=$FLOW_DIR/../constraints/$mode.sdc SPEF=5_3_eco_after_func_slow.spef \
     STAGE_OUT=5_3_eco_placed_${mode}_$corner.odb session eco_repair.tcl 5_3_eco.odb 5_3_eco_repair_${mode}_$corner.log
   route 5_3_eco_placed_${mode}_$corner.odb 5_3_eco_route_${mode}_$corner
   report_modes 5_3_eco.odb 5_3_eco_after

@@ -5,21 +5,43 @@ set ::clock_tree_built 1
 set report_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# one corner a session, hold at FF and slew and capacitance at SS
-if {$corners ni {slow fast}} {
-  error "eco_repair: one corner, slow or fast, not '$corners'"
+# hold at FF, and slew and capacitance at SS. a hold repair under func loads both corners, so that its
+# buffers on the port paths keep setup at SS. the slew round and the test modes' hold rounds load one
+if {$corners ni {slow fast {slow fast}}} {
+  error "eco_repair: slow, fast or both, not '$corners'"
 }
 
 # the threshold swaps moved no wire, so the routed database's extraction still holds. it is read before the
 # constraints, so that the port budgets count from the register that sign-off finds, and again for the loads
 # that the constraints set. a repair under a test mode reads that mode's constraints as sign-off reads them
-read_spef $::env(SPEF)
+proc read_extraction {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
+read_extraction
 if {[file tail $::env(SDC_FILE)] eq "func.sdc"} {
   source $::env(FLOW_DIR)/timing.tcl
 } else {
   read_sdc $::env(SDC_FILE)
 }
-read_spef $::env(SPEF)
+read_extraction
+
+# a hold round under a test mode cannot see func setup, so the nets of func's near-critical paths are kept
+# out of its reach. on run R32's ECO a shift round put a buffer on rel_ready's stem and took func setup from
+# +1.5 to -24.1 ps
+set protected {}
+if {[info exists ::env(PROTECTED_NETS)] && $::env(PROTECTED_NETS) ne ""} {
+  set list [open $::env(PROTECTED_NETS)]
+  set names [split [string trim [read $list]] \n]
+  close $list
+  set protected [get_nets -quiet $names]
+  if {[llength $names] > 0 && [llength $protected] == 0} {
+    error "eco_repair: none of the [llength $names] protected nets found"
+  }
+  set_dont_touch $protected
+  puts "eco: [llength $protected] nets kept from the repair"
+}
 
 # cells and connections before the edits
 proc footprint {master} {
@@ -53,7 +75,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 
 # hold with 5 ps beyond the 8 ps of hold uncertainty in the constraints. the delay cells are allowed here alone
-if {$corners eq "fast"} {
+if {"fast" in $corners} {
   unset_dont_use {HB*xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin 5 -max_utilization 70
   set_dont_use {HB*xp67_ASAP7_75t_L}
@@ -145,5 +167,8 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
 
+if {[llength $protected] > 0} {
+  unset_dont_touch $protected
+}
 global_connect
 write_db $report_dir/$::env(STAGE_OUT)

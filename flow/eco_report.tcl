@@ -51,3 +51,29 @@ if {$check eq "max"} {
   puts $report $violators
   close $report
 }
+
+# nets of the setup paths within 20 ps of failing under func, which a later hold round under a test mode,
+# blind to func setup, leaves untouched
+if {$check eq "max" && $mode eq "func"} {
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -slack_max 20 -group_path_count 5000 -endpoint_path_count 1] {
+    if {$path eq "NULL"} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set pin [expr {$point eq "NULL" ? "NULL" : [get_property $point pin]}]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net ne "NULL"} {
+          dict set nets [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  set list [open $report_dir/${name}_critical_nets.txt w]
+  puts $list [join [dict keys $nets] \n]
+  close $list
+  puts "eco: $name [dict size $nets] nets on func setup paths within 20 ps"
+}
