@@ -74,6 +74,51 @@ global_route -start_incremental
 # slew and capacitance, with a little margin against the estimate of the new nets
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 
+# a pin still over its slew limit on the routed extraction has its driver sized up one drive, outside the
+# fractional drives that flow/settings.tcl bars. repair_design
+# judges nets by the global router's estimate, under which run R34's two misses at SS, 35 um wires from
+# AO21x1 cells at 0.331 and 0.324 ns, lay within the limit
+proc drive {master} {
+  if {![regexp {^(.+)x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_(R|L|SL)$} $master -> base strength vt]} {
+    return ""
+  }
+  set strength [string map {p .} $strength]
+  return [list $base [expr {[string index $strength 0] eq "." ? "0$strength" : $strength}] $vt]
+}
+proc stronger {master} {
+  lassign [drive $master] base strength vt
+  set best ""
+  set best_strength 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      lassign [drive $name] other_base other_strength other_vt
+      if {$other_base eq $base && $other_vt eq $vt && $other_strength > $strength && $other_strength < $best_strength
+          && ![string match *xp* $name] && ![string match *x1p* $name]} {
+        set best $name
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+if {"slow" in $corners} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)\s*$} $violators] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+    set master [expr {[llength $driver] == 1 ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
+    set target [expr {$master eq "" ? "" : [stronger $master]}]
+    if {$target eq ""} {
+      puts "eco: slew at $pin, no stronger driver for '$master'"
+      continue
+    }
+    replace_cell [get_full_name [get_cells -of_objects $driver]] $target
+    puts "eco: slew at $pin, [get_full_name [get_cells -of_objects $driver]] sized from $master to $target"
+  }
+}
+
 # hold with 5 ps beyond the 8 ps of hold uncertainty in the constraints. the delay cells are allowed here alone
 if {"fast" in $corners} {
   unset_dont_use {HB*xp67_ASAP7_75t_L}
