@@ -884,7 +884,10 @@ leaf       ``ICGx5_ASAP7_75t_SL`` or in the middle of at most 16 flops that span
 ========== ========================= ===================================================
 
 Each level is found by halving its sinks across the longer side of their
-bounding box until the limits above hold. A functional clock gate is split
+bounding box until the limits above hold. A leaf is halved further while the
+middle of its flops lies on a macro, because a leaf cell placed there is
+legalized to the macro's edge, away from the flops on its far side. A
+functional clock gate is split
 into clones, one for each cluster of its flops, and each clone drives its
 flops directly, so a gate's enable loses only the leaf's delay to the tree
 below it. The ungated flops of a group take leaf buffers of the same drive,
@@ -903,7 +906,8 @@ Macro clock pins are left out of the tree and hung on it afterwards, because
 a macro clock pin loads its net like fifty flops. Each macro gets a
 ``BUFx12_ASAP7_75t_SL`` beside its pins, driven from the gate, mid or branch
 net within 60 um whose arrival, plus the buffer's delay, clocks the macro
-35 ps ahead of the mean register. The buffer's delay is measured once it is
+35 ps ahead of the mean register. A net takes at most two macro buffers, to
+keep the slew at their inputs under 0.32 ns at SS. The buffer's delay is measured once it is
 placed and the macro is hung again with that delay. Only nets reached from
 the group gates through buffers qualify, so no macro is clocked behind a
 functional gate. Every group gate passes every edge outside shift and the
