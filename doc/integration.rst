@@ -21,11 +21,13 @@ name R7. Figures that cross a macro rest on the macros' typical-only
 Liberty and are estimates.
 
 Every boundary model of release 1.1 was made at the product's core period
-of 1.176 ns and serves the 850 MHz product. There is no 950 MHz grade: the
-current checkout's database (run R29, runs/route-27.rst) is not signed off
-at either period, and its views are not for integration. On that database
-the gate enable term is part of the RTL rather than an ECO, and the reset
-section below holds for both.
+of 1.176 ns and serves the 850 MHz product. There is no 950 MHz grade. The
+current checkout's database (run R36, signed off by run R37,
+runs/route-32.rst) passes sign-off at 850 MHz but misses the core-clock skew
+limit (121 ps at SS against 80 ps) and the grade's setup, so its views are
+not for integration. On that database the gate enable term is part of the
+RTL rather than an ECO, the counter and wakeup units carry their repairs,
+and the reset section below holds for both.
 
 Views
 -----

@@ -9,7 +9,7 @@ time, runs R10 to R14 from R9's build folder with uncommitted variants of
 the clock tree (`route-10 <route-10.rst>`_), and R15 from R9's build folder
 with the clock-balancing stage before its commit. R18 and R20 were built in
 copies of R17's build folder, which gave them R17's stages up to placement
-by hash, from the working tree of the time (`route-18 <route-18.rst>`_). R22 ran the ECO in a copy of R21's build folder (`route-22 <route-22.rst>`_). Figures that rest on the macros' typical-only Liberty are estimates.
+by hash, from the working tree of the time (`route-18 <route-18.rst>`_). R22 ran the ECO in a copy of R21's build folder (`route-22 <route-22.rst>`_). R32's ECO stage ran by hand in a copy of its build folder, R33 and R34 were built from the working tree of the time, and R37 ran in R36's build folder (`route-32 <route-32.rst>`_). Figures that rest on the macros' typical-only Liberty are estimates.
 
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 Run   Source                    Stage reached           WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area um2  Record
@@ -89,6 +89,18 @@ R29   0aab51f, clean checkout   GDS and both sign-offs  -65.9;    -2.07;    +5.0
 R30   0aab51f, second build     detailed route          -65.9     -2.07     n/a    0        0     n/a       `route-27 <route-27.rst>`_
 R31   R29's database, ECO by    ECO (reports only)      +1.5      0         +5.0   n/a      0     n/a       `route-27 <route-27.rst>`_
       hand, two-corner hold
+R32   672e31a, replaced         detailed route (R29's   +1.5;     0;        +5.0   0        0     n/a       `route-32 <route-32.rst>`_
+      machine; ECO by hand      hashes); ECO            -24.1     -0.05
+R33   working tree, repaired    global route (stopped   -280.7    -13.37    n/a    n/a      n/a   n/a       `route-32 <route-32.rst>`_
+      RTL, 16 um gate clusters  in detailed route)
+R34   working tree (887f6ea's   ECO, sign-off preview   -51.2;    -0.73;    +3.9   0        0     n/a       `route-32 <route-32.rst>`_
+      content)                                          +6.6      0
+R35   887f6ea, clean checkout   global route (stopped)  -51.2     -0.73     n/a    0        n/a   n/a       `route-32 <route-32.rst>`_
+R36   05588ce, clean checkout   final database          -51.2;    -0.73;    +3.9   0        0     7,654     `route-32 <route-32.rst>`_
+                                (global route; ECO)     +6.6      0
+R37   b4b84d0 on R36's build    both sign-offs, checks  +6.6;     0;        +3.9   0        0     7,654     `route-32 <route-32.rst>`_
+      folder                    and views (1.176 ns;    -117.4    -27.66
+                                1.052 ns)
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 
 RTL freeze
