@@ -71,7 +71,8 @@
       "+test=ecc",
       "+test=ring",
       "+test=review",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=stamps"
     ]
   },
   "spec": "doc/plan.rst",

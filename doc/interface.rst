@@ -318,8 +318,7 @@ Serial arithmetic
 
 Values and targets are compared in 32-bit serial arithmetic. A target is
 reached when (value - target) mod 2^32 is below 2^31. A target a is below a
-target b when (b - a) mod 2^32 lies in 1 to 2^31-1. Stamp a is older than
-stamp b when (b - a) mod 2^16 lies in 1 to 2^15-1.
+target b when (b - a) mod 2^32 lies in 1 to 2^31-1.
 
 These comparisons hold when every increment is below 2^31 and every target is
 at most 2^31-1 ahead of the counter's value when its wait is registered. The
@@ -331,9 +330,11 @@ released late and in any order until the chain is next empty. Each is still
 released once, a flush releases them all, and a wait at or behind the value
 is still released at once.
 Within the window a waiter is never passed over, however many records land on
-its counter before its round is served. Registration order is kept between
-waiters registered fewer than 32,768 registrations apart. For waiters further
-apart the order within a round is free.
+its counter before its round is served. Registration order is kept among the
+waiters of a counter while each of them was registered fewer than 32,768
+registrations before the latest registered wait. Otherwise the order is free,
+but each waiter is still released once and every reached waiter is released
+without a further record.
 
 Latency
 ~~~~~~~

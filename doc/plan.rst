@@ -340,7 +340,7 @@ Edge  Wakeup engine
 E3    request accepted, head row read at the request's counter
 E4    head row registered with the release mask, the cause of each slot, whether the value
       reaches each target, and pairwise order bits (stamp order for the release sort, target
-      then stamp for the lowest and highest)
+      then stamp for the lowest and highest, stamps by their age from the request's stamp)
 E5    release writes driven from the E4 registers into the release buffer and the queue-state
       write queues, survivors or the insert result written to the head row, an insert's pool
       write, return registered when no refill is needed
@@ -353,9 +353,16 @@ refill engine. A request is accepted only when no request sits in E4 and the
 refill engine does not use the head, so at most two requests are accepted in
 four cycles. A round releases the reached waiters among the head's four. Under
 the arming protocol at least one is reached, and a round that finds none ends
-without a release write. In the release sort the stamp base is the first valid
-head slot. Two released waiters whose stamps are 2^15 or more apart can get
-one rank, and slot order then decides, so none is lost.
+without a release write.
+
+Stamps in the row are ordered by their age, (n - stamp) mod 2^16, where n is
+the request's stamp. A request carries the stamp of the latest insert that the
+counter unit has taken, and no waiter in the row is newer, so a new waiter
+goes behind every waiter with its target. The age is a total order, so the
+lowest and the highest waiter, the insert's place and the release ranks each
+name exactly one slot whatever stamps the row holds. Pairwise serial order on
+16 bits is not used, because it runs in a cycle once three stamps span more
+than 2^15.
 
 Refill
 ~~~~~~
@@ -411,11 +418,16 @@ Registration order
 ~~~~~~~~~~~~~~~~~~
 
 Every registered wait takes the next 16-bit stamp, starting from 0 after a
-core reset. Stamps are compared in serial arithmetic on 16 bits, so two
-waiters are ordered correctly when they were registered fewer than 32,768
-(2^15) registrations apart. The interface states this limit. With at most
-1,024 waiters registered at once, only a waiter that stays registered while
-more than 32,767 later waits are registered can fall outside it.
+core reset. The row pipeline orders stamps by their age from the request's
+stamp, which is exact for waiters registered fewer than 65,536 registrations
+before it. The refill orders them from the stamp of a released waiter, with
+the cut 2^15 behind it, which is exact while every waiter of the chain was
+registered fewer than 32,768 (2^15) registrations before the latest wait. The
+interface states this limit. With at most 1,024 waiters registered at once,
+only a waiter that stays registered while more than 32,767 later waits are
+registered can fall outside it. Outside the limit only the order among such
+waiters changes, since every order that the wakeup engine forms still names
+exactly one waiter.
 
 Release rounds
 ~~~~~~~~~~~~~~
@@ -443,8 +455,9 @@ cycle and a one-cycle drop of ready neither repeats nor skips a queue.
 Serial arithmetic
 ~~~~~~~~~~~~~~~~~
 
-A target is reached when (value - target) mod 2^32 is below 2^31. Targets,
-lowest targets and stamps are compared in this serial arithmetic everywhere.
+A target is reached when (value - target) mod 2^32 is below 2^31. Targets and
+lowest targets are compared in this serial arithmetic everywhere, and stamps
+by their age (Registration order).
 The wakeup engine orders waiters from the value of the request or round,
 reached targets first and then by target and stamp. This is the serial order
 inside the windows, and it needs no order between two targets 2^31 or more
@@ -1035,7 +1048,7 @@ RTL's author. Its sustained workload prints ``FIGURE cpl_per_kcycle``, the
 records applied per 1,000 cycles while the transport always holds a record and
 a credit. Its latency run prints ``FIGURE wake_latency_cycles``, the worst
 over isolated completions, including one on a counter whose chain has overflow
-rows. The testbench has twelve runs.
+rows. The testbench has thirteen runs.
 
 ============== ===========================================================================
 Run            Content
@@ -1056,6 +1069,8 @@ ecc            every single flipped bit, uncorrectable syndromes, dropped record
 ring           every register, bad addresses, forwarding of every frame kind
 review         the second review's cases 1 and 4
 random         mixed traffic with random ready and background ring frames
+stamps         three waiters on one target with stamps 0x4000 and 0x8001 apart, on counters
+               at 0x90000000, 0x10 and 0x40000000, after 0x8001 registrations
 ============== ===========================================================================
 
 ================ ======================================================

@@ -52,8 +52,11 @@ module wqs_wakeup
     return (first != second) & ~(second[31] ^ first[31] ^ (second[30:0] < first[30:0]));
   endfunction
 
-  function automatic logic stamp_before(input logic [15:0] first, input logic [15:0] second);
-    return (first != second) & ~(second[15] ^ first[15] ^ (second[14:0] < first[14:0]));
+  // Stamps are ordered by their age from the newest stamp, which is a total order. Pairwise serial
+  // order on 16 bits runs in a cycle once a row's stamps span more than 2^15.
+  function automatic logic stamp_before(input logic [15:0] first, input logic [15:0] second,
+                                        input logic [15:0] newest);
+    return ((first > newest) != (second > newest)) ? (first > newest) : (first < second);
   endfunction
 
   function automatic logic [1:0] first_set(input logic [3:0] bits);
@@ -208,21 +211,19 @@ module wqs_wakeup
   logic [3:0] stamp_order [4];
   logic [3:0] new_ahead;
 
-  // one compare deep after the macro read, ties go to the lower slot
+  // One compare deep after the macro read, ties go to the lower slot. The request carries the stamp
+  // of the latest insert, and no waiter in the row is newer, so an insert goes behind every waiter
+  // with its target.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       row_valid[s] = head_rdata[s].valid;
       row_reached[s] = reached(e3_value, head_rdata[s].target);
-      if (e3_target == head_rdata[s].target) begin
-        new_ahead[s] = stamp_before(e3_stamp, head_rdata[s].stamp);
-      end else begin
-        new_ahead[s] = serial_before(e3_target, head_rdata[s].target);
-      end
+      new_ahead[s] = serial_before(e3_target, head_rdata[s].target);
     end
 
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        stamp_order[i][j] = (i < j) & ~stamp_before(head_rdata[j].stamp, head_rdata[i].stamp);
+        stamp_order[i][j] = (i < j) & ~stamp_before(head_rdata[j].stamp, head_rdata[i].stamp, e3_stamp);
         if (head_rdata[i].target == head_rdata[j].target) begin
           key_order[i][j] = stamp_order[i][j];
         end else begin
@@ -287,37 +288,17 @@ module wqs_wakeup
 
   // release sort, E4 to E5
   logic [1:0] release_rank [4];
-  logic [1:0] stamp_rank [4];
-  logic [1:0] slot_rank [4];
-  logic rank_clash;
   logic [2:0] release_count;
   logic [3:0] port_select [4];
 
-  // stamps more than 2^15 apart can order in a cycle and give two slots one rank, then the slot
-  // order is used so that no queue is lost
   always_comb begin
     release_count = '0;
     for (int s = 0; s < 4; s++) begin
       release_count = release_count + {2'b00, e4_release[s]};
-      stamp_rank[s] = '0;
-      slot_rank[s] = '0;
+      release_rank[s] = '0;
       for (int j = 0; j < 4; j++) begin
-        stamp_rank[s] = stamp_rank[s] + {1'b0, e4_release[j] & stamp_ahead[j][s]};
-        if (j < s) begin
-          slot_rank[s] = slot_rank[s] + {1'b0, e4_release[j]};
-        end
+        release_rank[s] = release_rank[s] + {1'b0, e4_release[j] & stamp_ahead[j][s]};
       end
-    end
-    rank_clash = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        if ((i < j) && e4_release[i] && e4_release[j] && (stamp_rank[i] == stamp_rank[j])) begin
-          rank_clash = 1'b1;
-        end
-      end
-    end
-    for (int s = 0; s < 4; s++) begin
-      release_rank[s] = rank_clash ? slot_rank[s] : stamp_rank[s];
     end
     for (int p = 0; p < 4; p++) begin
       for (int s = 0; s < 4; s++) begin

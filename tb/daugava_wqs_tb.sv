@@ -2190,6 +2190,118 @@ module daugava_wqs_tb;
     settle();
   endtask
 
+  // waits at their counters' values, registered and released at once, to move the stamp on
+  task automatic stamp_filler(input int count);
+    int queue;
+    int counter;
+    queue = 64;
+    counter = 0;
+    for (int i = 0; i < count; i++) begin
+      while (desc_fifo.size() >= 4) @(posedge core_clk);
+      while (model.waiting[queue] || header_pending[queue] != 0) @(posedge core_clk);
+      post_wait(queue, counter, model.value[counter]);
+      queue = (queue == 1023) ? 64 : queue + 1;
+      counter = (counter + 1) % 40;
+    end
+  endtask
+
+  task automatic stamps_far_apart();
+    int counters[3] = '{50, 51, 52};
+    logic [31:0] values[3] = '{32'h9000_0000, 32'h0000_0010, 32'h4000_0000};
+    int gaps[2] = '{32'h4000, 32'h4001};
+    int queue;
+    int worst;
+    longint accepted;
+    longint accept_edge;
+    logic [15:0] first_stamp;
+
+    // counter values, and one waiter on counter 60
+    ready_mode = READY_ALWAYS;
+    send(50, 32'h4800_0000);
+    send(50, 32'h4800_0000);
+    send(51, 32'h10);
+    send(52, 32'h4000_0000);
+    post_wait(20, 60, model.value[60] + 32'd1);
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      if (model.value[counters[i]] != values[i]) begin
+        fail($sformatf("counter %0d at %h, expected %h", counters[i], model.value[counters[i]], values[i]));
+      end
+    end
+
+    // Queues 4i+1 to 4i+3 wait on one target of counters[i], registered 0x4000 and 0x4001 apart,
+    // so that their stamps order in a cycle. Queue 4i+4 waits 100 above them.
+    for (int j = 0; j < 3; j++) begin
+      for (int i = 0; i < 3; i++) begin
+        post_wait(4 * i + j + 1, counters[i], values[i] + 32'd100);
+      end
+      if (j < 2) stamp_filler(gaps[j] - 3);
+    end
+    for (int i = 0; i < 3; i++) begin
+      post_wait(4 * i + 4, counters[i], values[i] + 32'd200);
+    end
+    drain();
+
+    // the first and the last of each three are 0x8001 apart, so the model leaves their order free
+    for (int i = 0; i < 3; i++) begin
+      first_stamp = model.waiter_stamp[4 * i + 1];
+      if (!model.waiting[4 * i + 1] || !model.waiting[4 * i + 2] || !model.waiting[4 * i + 3]
+          || model.waiter_stamp[4 * i + 2] - first_stamp != 16'h4000 || model.waiter_stamp[4 * i + 3] - first_stamp != 16'h8001) begin
+        fail($sformatf("waiters on counter %0d not registered at stamps s, s+4000 and s+8001 (%h %h %h)", counters[i],
+                       first_stamp, model.waiter_stamp[4 * i + 2], model.waiter_stamp[4 * i + 3]));
+      end
+      for (int j = 1; j <= 3; j++) begin
+        model.waiter_unordered[4 * i + j] = 1;
+      end
+    end
+    settle();
+    reg_expect(REG_WAITERS, model.waiters);
+
+    // an armed counter raises no round, so the only waiter of another counter is presented after t+6
+    worst = 0;
+    timed_record(60, 32'd1);
+    measure("only waiter of counter 60 beside armed counters with stamps 2^15 apart", worst);
+
+    // each add reaches the three, presented after edges t+6 to t+8 in any order
+    for (int i = 0; i < 3; i++) begin
+      accepted = records_accepted;
+      send(counters[i], 32'd100);
+      while (records_accepted == accepted) @(posedge core_clk);
+      accept_edge = last_record_accept;
+      wait_cycles(12);
+      for (int j = 1; j <= 3; j++) begin
+        queue = 4 * i + j;
+        if (model.waiting[queue] || model.presented_at[queue] - accept_edge > 8
+            || model.presented_cause[queue] != CAUSE_REACHED) begin
+          fail($sformatf("queue %0d, stamp %h, target reached by the add on counter %0d at %h: expected presented with cause reached by edge t+8, %s",
+                         queue, model.waiter_stamp[queue], counters[i], values[i],
+                         model.waiting[queue] ? "still waiting" : $sformatf("presented after t+%0d with cause %0d",
+                         model.presented_at[queue] - accept_edge, model.presented_cause[queue])));
+        end
+      end
+      if (!model.waiting[4 * i + 4]) begin
+        fail($sformatf("queue %0d released by the add on counter %0d, expected waiting 100 ahead of the value", 4 * i + 4, counters[i]));
+      end
+      wait_cycles(20);
+    end
+
+    // flush the fourth waiters, after the three if they are still waiting
+    for (int i = 0; i < 3; i++) begin
+      send(counters[i], 32'd0, OP_FLUSH);
+    end
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      if (model.waiting[4 * i + 4] || model.presented_cause[4 * i + 4] != CAUSE_COMMAND) begin
+        fail($sformatf("queue %0d not released by the flush of counter %0d, expected cause command", 4 * i + 4, counters[i]));
+      end
+    end
+    check_registers();
+  endtask
+
+  task automatic run_stamps();
+    stamps_far_apart();
+  endtask
+
   // one process per run
   bit run_started = 0;
   bit run_finished = 0;
@@ -2292,7 +2404,15 @@ module daugava_wqs_tb;
 
   initial begin
     wait (run_started);
-    if (!(test_name inside {"basic", "latency", "workload", "backpressure", "lane", "pool", "flush", "reset", "ecc", "ring", "review", "random"})) begin
+    if (test_name == "stamps") begin
+      run_stamps();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"basic", "latency", "workload", "backpressure", "lane", "pool", "flush", "reset", "ecc", "ring", "review", "random", "stamps"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_finished = 1;
     end
@@ -2311,7 +2431,7 @@ module daugava_wqs_tb;
         || model.encode_record(32'd0, 8'd128, OP_FLUSH) != 48'h7A80_0000_0000) begin
       fail("record encoder disagrees with the worked examples");
     end
-    cycle_limit = (test_name == "pool") ? 200000 : 60000;
+    cycle_limit = (test_name == "pool" || test_name == "stamps") ? 200000 : 60000;
 
     // power-up resets and the first access on every port
     fork
