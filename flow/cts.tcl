@@ -267,10 +267,24 @@ foreach group {0 1 2 3} {
   set mids [buffer_clusters $branches 4 $branch_buffer mid_g$group]
   connect_sinks $mids $net
 
-  # the gate stands in the middle of its mid buffers and a buffer at the root drives it
+  # The gate stands in the middle of its mid buffers and a buffer at the root drives it. Each mid buffer
+  # moves halfway towards the gate, off the macros, because the gate's net spanned its quadrant: on run
+  # R36's database it reached its mid buffers after 14 to 54 ps at global route, and pads on its other
+  # loads moved that by up to 50 ps.
   set gate [$block findInst u_clocks.u_group_gate_$group.u_icg]
   lassign [box_center $mids] x y
   $gate setLocation $x $y
+  foreach mid $mids {
+    lassign $mid iterm mid_x mid_y
+    foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 1.0} {
+      set pull_x [expr {int($x + $fraction * ($mid_x - $x))}]
+      set pull_y [expr {int($y + $fraction * ($mid_y - $y))}]
+      if {![on_macro $pull_x $pull_y]} {
+        break
+      }
+    }
+    [$iterm getInst] setLocation $pull_x $pull_y
+  }
   foreach iterm [$gate getITerms] {
     set tie [$iterm getNet]
     if {$tie ne "NULL" && [$tie getFirstOutput] ne "NULL" && [string match *_tie_* [[[$tie getFirstOutput] getInst] getName]]} {
@@ -393,9 +407,13 @@ foreach group {0 1 2 3} {
   set gate [$block findInst u_clocks.u_group_gate_$group.u_icg]
   lappend tree_buffers {*}[group_tree_buffers [[$gate findITerm GCLK] getNet]]
 }
+# the group gates' own nets take no macro buffer, to keep them short
 set candidates {}
 foreach inst $tree_buffers {
   set input [[$inst findITerm A] getNet]
+  if {[string match ICG* [[[[$input getFirstOutput] getInst] getMaster] getName]]} {
+    continue
+  }
   set latency [slow_latency [get_pins [[$inst findITerm A] getName]]]
   if {$latency ne ""} {
     lassign [[$inst findITerm A] getAvgXY] ok x y
