@@ -71,8 +71,7 @@
       "+test=ecc",
       "+test=ring",
       "+test=review",
-      "+test=random +seed=3",
-      "+test=stamps"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

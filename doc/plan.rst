@@ -1048,7 +1048,7 @@ RTL's author. Its sustained workload prints ``FIGURE cpl_per_kcycle``, the
 records applied per 1,000 cycles while the transport always holds a record and
 a credit. Its latency run prints ``FIGURE wake_latency_cycles``, the worst
 over isolated completions, including one on a counter whose chain has overflow
-rows. The testbench has thirteen runs.
+rows. The testbench has twelve runs.
 
 ============== ===========================================================================
 Run            Content
@@ -1067,10 +1067,10 @@ ecc            every single flipped bit, uncorrectable syndromes, dropped record
                pending counters are fetched on their lane, a wait fetched beside dropped
                records on its lane
 ring           every register, bad addresses, forwarding of every frame kind
-review         the second review's cases 1 and 4
+review         the second review's cases 1 and 4, then after a core reset three waiters on one
+               target with stamps 0x4000 and 0x8001 apart, on counters at 0x90000000, 0x10
+               and 0x40000000
 random         mixed traffic with random ready and background ring frames
-stamps         three waiters on one target with stamps 0x4000 and 0x8001 apart, on counters
-               at 0x90000000, 0x10 and 0x40000000, after 0x8001 registrations
 ============== ===========================================================================
 
 ================ ======================================================

@@ -2158,6 +2158,12 @@ module daugava_wqs_tb;
     if (longest_credit_gap > 64) fail($sformatf("credits stopped for %0d cycles in the burst", longest_credit_gap));
     settle();
     check_registers();
+
+    // three waiters on one target with stamps 2^15 apart, after a core reset
+    core_reset();
+    check_first_core_access();
+    settle();
+    stamps_far_apart();
   endtask
 
   task automatic run_random();
@@ -2298,10 +2304,6 @@ module daugava_wqs_tb;
     check_registers();
   endtask
 
-  task automatic run_stamps();
-    stamps_far_apart();
-  endtask
-
   // one process per run
   bit run_started = 0;
   bit run_finished = 0;
@@ -2404,15 +2406,7 @@ module daugava_wqs_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "stamps") begin
-      run_stamps();
-      run_finished = 1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (!(test_name inside {"basic", "latency", "workload", "backpressure", "lane", "pool", "flush", "reset", "ecc", "ring", "review", "random", "stamps"})) begin
+    if (!(test_name inside {"basic", "latency", "workload", "backpressure", "lane", "pool", "flush", "reset", "ecc", "ring", "review", "random"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_finished = 1;
     end
@@ -2431,7 +2425,7 @@ module daugava_wqs_tb;
         || model.encode_record(32'd0, 8'd128, OP_FLUSH) != 48'h7A80_0000_0000) begin
       fail("record encoder disagrees with the worked examples");
     end
-    cycle_limit = (test_name == "pool" || test_name == "stamps") ? 200000 : 60000;
+    cycle_limit = (test_name == "pool" || test_name == "review") ? 200000 : 60000;
 
     // power-up resets and the first access on every port
     fork
