@@ -52,7 +52,7 @@ CORNERS=slow SPEF=5_3_eco_before_func_slow.spef session eco.tcl 5_route.odb 5_3_
 # hold, slew and capacitance under func, new cells legalized and their nets unwired. both corners are loaded,
 # so that the hold buffers keep setup at SS. on run R29 this repair at FF alone put buffers on rel_ready's
 # paths and took setup from -31.3 to -106.8 ps; with both loaded (run R31) setup ended at +1.5 ps
-CORNERS="slow fast" SPEF=5_3_eco_before_func_slow.spef STAGE_OUT=5_3_eco_placed.odb \
+CORNERS="slow fast" SPEF=5_3_eco_before_func_slow.spef SIZES=5_3_eco_sizes.txt STAGE_OUT=5_3_eco_placed.odb \
   session eco_repair.tcl 5_3_eco_swapped.odb 5_3_eco_repair.log
 
 # detailed route

@@ -36,8 +36,9 @@ report_worst_slack -min
 
 # the swaps, by footprint unchanged and master changed
 # the repair can still size a cell up (4 cells in run R5), which would overlap its neighbours in a database
-# that nothing legalizes, so such a change is left out of the list and the cell stays as it was
+# that nothing legalizes, so such a change goes to a list of its own for the repair session, which legalizes
 set swaps [open $report_dir/5_3_eco_swaps.txt w]
+set sizes [open $report_dir/5_3_eco_sizes.txt w]
 set count 0
 set skipped 0
 foreach inst [$block getInsts] {
@@ -46,7 +47,8 @@ foreach inst [$block getInsts] {
     error "eco: $name is new or moved by the setup repair, which may only swap thresholds"
   }
   if {[lindex $before($name) 0] ne [footprint $inst]} {
-    puts "eco: $name sized to [[$inst getMaster] getName], left out"
+    puts "eco: $name sized to [[$inst getMaster] getName], left to the repair session"
+    puts $sizes "$name [[$inst getMaster] getName]"
     incr skipped
     continue
   }
@@ -56,6 +58,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $swaps
-puts "eco: [llength [array names before]] cells, $count threshold swaps, $skipped resized cells left out"
+close $sizes
+puts "eco: [llength [array names before]] cells, $count threshold swaps, $skipped resized cells left to the repair"
 exec openroad -no_init -exit -python $::env(FLOW_DIR)/eco_swap.py $::env(STAGE_IN) $report_dir/5_3_eco_swaps.txt \
   $report_dir/5_3_eco_swapped.odb >@ stdout 2>@ stderr

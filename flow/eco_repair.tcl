@@ -71,6 +71,24 @@ foreach net [$block getNets] {
 # started first or the repair crashes. the router then drops the wires of every net that it sees change
 global_route -start_incremental
 
+# cells that the setup session sized up. on run R41 that session sized the NOR2x1 on rel_ready's worst path
+# (101 ps, 175 ps of output slew) to NOR2x2, which the threshold swaps cannot carry, and setup ended at -38.6 ps
+if {[info exists ::env(SIZES)] && $::env(SIZES) ne ""} {
+  set list [open $::env(SIZES)]
+  foreach line [split [string trim [read $list]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master
+    if {[$block findInst $name] eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
+      error "eco_repair: cannot size $name to $master"
+    }
+    replace_cell $name $master
+    puts "eco: $name sized to $master from the setup session"
+  }
+  close $list
+}
+
 # slew and capacitance, with a little margin against the estimate of the new nets
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 
