@@ -22,12 +22,27 @@ Liberty and are estimates.
 
 Every boundary model of release 1.1 was made at the product's core period
 of 1.176 ns and serves the 850 MHz product. There is no 950 MHz grade. The
-current checkout's database (run R36, signed off by run R37,
-runs/route-32.rst) passes sign-off at 850 MHz but misses the core-clock skew
-limit (121 ps at SS against 80 ps) and the grade's setup, so its views are
-not for integration. On that database the gate enable term is part of the
-RTL rather than an ECO, the counter and wakeup units carry their repairs,
-and the reset section below holds for both.
+current checkout's database (run R43, runs/route-38.rst) passes sign-off at
+850 MHz but misses the core-clock skew limit (97 ps at SS against 80 ps) and
+the grade's setup, so its views are not for integration. On that database
+the gate enable term is part of the RTL rather than an ECO, and the reset
+section below holds for both.
+
+Release 1.1 carries five functional faults that main has repaired, each
+with a test in main's testbench that fails on the earlier RTL:
+
+- An ERROR or FLUSH claim can set its entry's base ahead of the counter's
+  value, so that the lowest target lies ahead of the value and every later
+  record on the counter is held.
+- An insert can attach to a counter's entry while that entry's word read is
+  in progress.
+- A chain whose targets span 2^31 can lose a waiter.
+- A wait at or behind the value, beside a waiter 2^31 ahead, is not
+  released at once.
+- Three waiters with one target whose stamps lie more than 2^15 apart leave
+  the counter without a lowest target. Its round is then never raised, or
+  rounds that release nothing repeat and delay other counters' first
+  releases to edge t+8.
 
 Views
 -----

@@ -877,7 +877,8 @@ skew over every core-clock sink, macros included, to match the neighbors'
 budget at the NIC top. It is designed for 300 ps and 60 ps at SS, so that
 routing keeps some margin. Built and balanced, it gives 304 ps of insertion
 delay and 74 ps of skew at SS on run R21's final database (release 1.0, run
-R17: 308 ps and 77 ps). The flow builds the tree itself from the group
+R17: 308 ps and 77 ps). On main's database (run R43) it gives 326 ps and
+97 ps, over the skew limit. The flow builds the tree itself from the group
 structure, so that every register is the same number of cells from the
 clock pin. Every clock cell is SLVT.
 
@@ -888,8 +889,9 @@ trunk      ``BUFx16f_ASAP7_75t_SL``  beside the clock pin
 root       ``BUFx16f_ASAP7_75t_SL``  one for each group at the root, in the central
                                      strip at the height of the registers' centroid
 group gate ``ICGx8DC_ASAP7_75t_SL``  in the middle of its four mid buffers
-mid        ``BUFx12_ASAP7_75t_SL``   four for each group, each in the middle of its
-                                     branch buffers
+mid        ``BUFx12_ASAP7_75t_SL``   four for each group, each halfway from the group
+                                     gate to the middle of its branch buffers, or
+                                     the nearest point on that line off the macros
 branch     ``BUFx12_ASAP7_75t_SL``   16 for each group, each in the middle of at most
                                      14 leaves
 leaf       ``ICGx5_ASAP7_75t_SL`` or in the middle of at most 16 flops that span at
@@ -899,7 +901,12 @@ leaf       ``ICGx5_ASAP7_75t_SL`` or in the middle of at most 16 flops that span
 Each level is found by halving its sinks across the longer side of their
 bounding box until the limits above hold. A leaf is halved further while the
 middle of its flops lies on a macro, because a leaf cell placed there is
-legalized to the macro's edge, away from the flops on its far side. A
+legalized to the macro's edge, away from the flops on its far side. The mid
+buffers stand halfway to the group gate, so that the gate's own net stays
+short. Placed in the middle of their branch buffers, they gave the gate's
+net about 56 fF of wire across its quadrant, whose delay to its loads
+differed by 40 ps at global route and moved by up to 50 ps when the
+balancing round padded other loads (run R36). A
 functional clock gate is split
 into clones, one for each cluster of its flops, and each clone drives its
 flops directly, so a gate's enable loses only the leaf's delay to the tree
@@ -917,10 +924,11 @@ is clocked with the core registers of group 0.
 
 Macro clock pins are left out of the tree and hung on it afterwards, because
 a macro clock pin loads its net like fifty flops. Each macro gets a
-``BUFx12_ASAP7_75t_SL`` beside its pins, driven from the gate, mid or branch
+``BUFx12_ASAP7_75t_SL`` beside its pins, driven from the mid or branch
 net within 60 um whose arrival, plus the buffer's delay, clocks the macro
 35 ps ahead of the mean register. A net takes at most two macro buffers, to
-keep the slew at their inputs under 0.32 ns at SS. The buffer's delay is measured once it is
+keep the slew at their inputs under 0.32 ns at SS, and a group gate's own
+net takes none, to keep it short. The buffer's delay is measured once it is
 placed and the macro is hung again with that delay. Only nets reached from
 the group gates through buffers qualify, so no macro is clocked behind a
 functional gate. Every group gate passes every edge outside shift and the
@@ -943,7 +951,9 @@ still comes a whole pad or more earlier than the window's middle less its
 
 The stage runs one round. Each subtree takes at most one pad in a round,
 because several pads on one net made the parent net heavier, and one
-register moved 102 ps for 47 ps of pads (run R14). A second round made the
+register moved 102 ps for 47 ps of pads (run R14). Several pads in series at
+one input also made the latest register later, 365 ps against 335 ps with
+one pad (run R38). A second round made the
 spread wider again (run R15), because the pads move the global routes of
 other clock nets by up to 20 ps at a sink.
 

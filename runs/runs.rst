@@ -9,7 +9,7 @@ time, runs R10 to R14 from R9's build folder with uncommitted variants of
 the clock tree (`route-10 <route-10.rst>`_), and R15 from R9's build folder
 with the clock-balancing stage before its commit. R18 and R20 were built in
 copies of R17's build folder, which gave them R17's stages up to placement
-by hash, from the working tree of the time (`route-18 <route-18.rst>`_). R22 ran the ECO in a copy of R21's build folder (`route-22 <route-22.rst>`_). R32's ECO stage ran by hand in a copy of its build folder, R33 and R34 were built from the working tree of the time, and R37 ran in R36's build folder (`route-32 <route-32.rst>`_). Figures that rest on the macros' typical-only Liberty are estimates.
+by hash, from the working tree of the time (`route-18 <route-18.rst>`_). R22 ran the ECO in a copy of R21's build folder (`route-22 <route-22.rst>`_). R32's ECO stage ran by hand in a copy of its build folder, R33 and R34 were built from the working tree of the time, and R37 ran in R36's build folder (`route-32 <route-32.rst>`_). R38 to R40 built the tree and its balancing round in scratch folders from the working tree of the time, and R43 ran in R42's checkout and build folder (`route-38 <route-38.rst>`_). Figures that rest on the macros' typical-only Liberty are estimates.
 
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 Run   Source                    Stage reached           WNS (ps)  TNS (ns)  Hold   Overflow DRC   Area um2  Record
@@ -101,6 +101,21 @@ R36   05588ce, clean checkout   final database          -51.2;    -0.73;    +3.9
 R37   b4b84d0 on R36's build    both sign-offs, checks  +6.6;     0;        +3.9   0        0     7,654     `route-32 <route-32.rst>`_
       folder                    and views (1.176 ns;    -117.4    -27.66
                                 1.052 ns)
+R38   R36's tree, several pads  clock balancing         n/a       n/a       n/a    n/a      n/a   n/a       `route-38 <route-38.rst>`_
+      in series (scratch)       (global route reading)
+R39   da587cb's placement, no   clock balancing         n/a       n/a       n/a    n/a      n/a   n/a       `route-38 <route-38.rst>`_
+      macro buffer on the gate  (global route reading)
+      nets (scratch)
+R40   R39 and mid buffers       clock balancing         +0.6      0         +10.0  n/a      n/a   n/a       `route-38 <route-38.rst>`_
+      halfway (scratch)         (global route reading)
+R41   54682c8, clean checkout   final database and      -83.7;    -21.3;    +3.1   0        0     7,582     `route-38 <route-38.rst>`_
+                                both sign-offs (global  -38.6;    -0.04;
+                                route; ECO; 1.052 ns)   -162.6    -42.66
+R42   de6e9e8, clean checkout   detailed route (R41's   -83.7     -21.3     n/a    0        0     n/a       `route-38 <route-38.rst>`_
+                                hashes), stopped
+R43   f9219bd on R42's          ECO, both sign-offs,    +10.4;    0;        +3.1   0        0     7,582     `route-38 <route-38.rst>`_
+      checkout and build        checks and views        -113.6    -41.46
+      folder                    (1.176 ns; 1.052 ns)
 ===== ========================= ======================= ========= ========= ====== ======== ===== ========= =======================
 
 RTL freeze
